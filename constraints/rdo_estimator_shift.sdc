@@ -42,13 +42,17 @@ set_output_delay {*}$cfg_outside -max 5000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
 # Scan chains
-# A chain holds either core_clk or cfg_clk flops, and which scan_in feeds which is decided when the chains are
-# stitched, so the scan ports are budgeted against both clocks.
-set_input_delay {*}$core_outside -max 5000 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_input_delay {*}$cfg_outside -max 5000 -add_delay [get_ports scan_in*]
-set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 5000 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
-set_output_delay {*}$cfg_outside -max 5000 -add_delay [get_ports scan_out*]
-set_output_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_out*]
+# Chains 0 to 5 hold core_clk flops and chains 6 and 7 cfg_clk flops, as the stitching sets them, so each scan
+# port is budgeted against the clock of its own chain.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set cfg_scan_inputs [get_ports {scan_in[6] scan_in[7]}]
+set cfg_scan_outputs [get_ports {scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_outside -max 5000 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 5000 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$cfg_outside -max 5000 $cfg_scan_inputs
+set_input_delay {*}$cfg_outside -min 0 $cfg_scan_inputs
+set_output_delay {*}$cfg_outside -max 5000 $cfg_scan_outputs
+set_output_delay {*}$cfg_outside -min 0 $cfg_scan_outputs

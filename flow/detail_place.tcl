@@ -8,7 +8,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-repair_design
+# Slew is repaired to 10% inside the limit. A buffer leaf of 100 loads passed here at SS and came out of detailed
+# routing at 0.334 ns at FF, where its loads' pins are 20% larger, against the 0.32 ns limit.
+repair_design -slew_margin 10
 global_connect
 
 # LEGALIZATION

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] pnr_settings.tcl]
 
-read_db $results_dir/5_2_detail_route.odb
+read_db $results_dir/5_3_eco.odb
 file mkdir $reports_dir
 set block [ord::get_db_block]
 

@@ -105,7 +105,7 @@ check_antennas -report_file $reports_dir/5_1_antenna.rpt
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 if { $overflow == 0 && ($setup_slack < 0 || $hold_slack < 0) } {
-  repair_design
+  repair_design -slew_margin 10
   repair_timing -setup -hold -hold_margin 5
   detailed_placement
   check_placement -verbose

@@ -20,12 +20,14 @@ pnr_inputs_3_3_place_report = flow/place_report.tcl flow/place_image.tcl $(PNR_D
 
 # CONTENT STAMPS
 # Each stamp holds a hash of its stage's inputs and is rewritten only when that hash changes, so a stage reruns
-# when an input's content changes and not when a file is merely touched or checked out again.
+# when an input's content changes and not when a file is merely touched or checked out again. PNR_THREADS is
+# hashed too, because placement and repair need not give the same database at another thread count, and CI
+# places at more threads than the sign-off build.
 .PHONY: pnr_force
 .SECONDEXPANSION:
 $(PNR_DIR)/stamps/%.hash: pnr_force $$(pnr_inputs_$$*) $(PNR_COMMON)
 	@mkdir -p $(@D)
-	@sha256sum $(pnr_inputs_$*) $(PNR_COMMON) | sha256sum > $@.new
+	@{ sha256sum $(pnr_inputs_$*) $(PNR_COMMON); echo "threads $(PNR_THREADS)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 

@@ -13,8 +13,9 @@ ROUTE_GDS = $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_DIR)/gds/asap7
 # STAGE INPUTS
 pnr_inputs_5_1_global_route = flow/global_route.tcl flow/timing_corners.tcl flow/route.mk \
   $(PNR_DIR)/4_2_cts_repair.odb $(PNR_SDC)
-pnr_inputs_5_2_detail_route = flow/detail_route.tcl flow/route.mk $(PNR_DIR)/5_1_global_route.odb
-pnr_inputs_6_1_fill = flow/finish.tcl flow/route.mk $(PNR_DIR)/5_2_detail_route.odb
+pnr_inputs_5_2_detail_route = flow/detail_route.tcl flow/eco.tcl flow/timing_corners.tcl flow/route.mk \
+  $(PNR_DIR)/5_1_global_route.odb $(PNR_SDC)
+pnr_inputs_6_1_fill = flow/finish.tcl flow/route.mk $(PNR_DIR)/5_3_eco.odb
 pnr_inputs_6_2_gds = flow/def2gds.py flow/final_image.tcl flow/route.mk $(PNR_DIR)/6_final.odb
 
 # STAGES
@@ -28,8 +29,9 @@ $(PNR_DIR)/5_1_global_route.odb: $(PNR_DIR)/stamps/5_1_global_route.hash
 	  > $(PNR_DIR)/logs/5_1_congestion_image.log 2>&1 || { tail -20 $(PNR_DIR)/logs/5_1_congestion_image.log; exit 1; }
 	@test -s $(PNR_DIR)/reports/5_1_congestion.png || { echo "no congestion picture written"; exit 1; }
 
-$(PNR_DIR)/5_2_detail_route.odb: private PNR_THREADS = $(ROUTE_THREADS)
-$(PNR_DIR)/5_2_detail_route.odb: $(PNR_DIR)/stamps/5_2_detail_route.hash
+# The ECO on the routed database runs in the routing session, which writes both databases.
+$(PNR_DIR)/5_2_detail_route.odb $(PNR_DIR)/5_3_eco.odb: private PNR_THREADS = $(ROUTE_THREADS)
+$(PNR_DIR)/5_2_detail_route.odb $(PNR_DIR)/5_3_eco.odb &: $(PNR_DIR)/stamps/5_2_detail_route.hash
 	$(call pnr_run,detail_route,5_2_detail_route)
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/stamps/6_1_fill.hash
@@ -46,9 +48,10 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/stamps/6_2_gds.hash
 	@test -s $(PNR_DIR)/reports/6_final.png || { echo "no final picture written"; exit 1; }
 
 # TARGETS
-.PHONY: global_route detail_route finish gds check_overflow check_overflow_fault
+.PHONY: global_route detail_route eco finish gds check_overflow check_overflow_fault
 global_route: $(PNR_DIR)/5_1_global_route.odb
 detail_route: $(PNR_DIR)/5_2_detail_route.odb
+eco: $(PNR_DIR)/5_3_eco.odb
 finish: $(PNR_DIR)/6_final.odb
 gds: $(PNR_DIR)/6_final.gds
 

@@ -65,6 +65,11 @@ for {set count 1} {$count < $chain_count} {incr count} {
 }
 set domain_chains [dict create core_clk [expr {$chain_count - $cfg_chains}] cfg_clk $cfg_chains]
 
+# The SDCs budget scan_in[6:7] and scan_out[6:7] against cfg_clk and the other scan ports against core_clk.
+if { $cfg_chains != 2 } {
+  utl::error FLW 608 "$cfg_chains cfg_clk chains, but the constraints budget chains 6 and 7 on cfg_clk"
+}
+
 # SERPENTINE ORDER
 # Flops are sorted into horizontal bands, east-bound and west-bound in turn. A band height of sqrt(3A/N)
 # gives the shortest tour of this kind for N flops spread over an area A.
@@ -208,6 +213,7 @@ foreach domain {core_clk cfg_clk} {
 # INPUT BUFFERS
 # scan_in had no load at placement, so buffer_ports left it bare. Each input gets its buffer here, at its pin.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set head_delay_stages 4
 set core [$block getCoreArea]
 set added_cells 0
 set chain_inputs [dict create]
@@ -227,8 +233,23 @@ foreach chain $chains {
   set y [expr {max([$core yMin], min($y, [$core yMax] - [$buffer_master getHeight]))}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  dict set chain_inputs $index $buffered
   incr added_cells
+
+  # Head delay
+  # The port's minimum delay is 0 ps against the mean clock arrival, and a head flop behind a clock gate can clock
+  # 40 to 50 ps after the mean at FF. Four more buffers give the head path about 40 ps at FF before any hold
+  # repair, for about 90 ps at SS against the 380 ps left of the functional budget.
+  for {set stage 1} {$stage <= $head_delay_stages} {incr stage} {
+    set delay [odb::dbInst_create $block $buffer_master scan_in_delay_${index}_$stage]
+    set delayed [odb::dbNet_create $block scan_in_delayed_${index}_$stage]
+    [$delay findITerm A] connect $buffered
+    [$delay findITerm Y] connect $delayed
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set buffered $delayed
+    incr added_cells
+  }
+  dict set chain_inputs $index $buffered
 }
 
 # STITCHING
@@ -269,7 +290,7 @@ foreach chain $chains {
     odb::dbNet_destroy $tie_net
   }
 }
-puts "removed [llength $removed_ties] tie cells, added $added_cells input buffers"
+puts "removed [llength $removed_ties] tie cells, added $added_cells input and head delay buffers"
 
 # CHECKS
 # Every scan flop must now take SI from another flop's QN or from a scan_in buffer, never from its own QN.

@@ -77,3 +77,7 @@ max = 128
 [[goal]]
 figure = "bench_result_latency"
 max = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 36086

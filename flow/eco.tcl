@@ -1,0 +1,144 @@
+# Sourced by detail_route.tcl after the routed database is written, in the same session. The router keeps its own
+# copy of the design and marks the nets that repair changes, so the second detailed_route below reroutes only
+# those. A fresh session has no such record: its detailed_route routes every net again from the guides and counts
+# the wires already in the database against the new ones.
+source [file join [file dirname [info script]] timing_corners.tcl]
+set eco_start [clock seconds]
+set block [ord::get_db_block]
+
+# TIMING SETUP
+set ::clock_tree_built 1
+load_corners $flow_sdc
+set_propagated_clock [all_clocks]
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+set_false_path -from [get_ports scan_en]
+
+# EXTRACTION
+# The via resistances come from the platform's RC script, sourced above, as in the sign-off extraction. The one
+# extraction is read into each corner separately.
+set rcx_rules $platform_dir/rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+proc read_extracted { spef_file } {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef_file
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef_file
+  }
+}
+read_extracted $results_dir/5_2_detail_route.spef
+
+# SLACK SUMMARY
+# Setup at the slow corner and hold at the fast one, in ps. The func line holds scan_en at 0, and the flow line
+# leaves it free as repair sees it.
+proc write_slack_summary { title file_name } {
+  set out [open $file_name a]
+  puts $out $title
+  foreach {label case} {func 0 flow ""} {
+    if { $case ne "" } {
+      set_case_analysis $case [get_ports scan_en]
+    }
+    puts $out [format "%-4s setup WNS %7.1f TNS %9.1f   hold WNS %7.1f TNS %9.1f   failing setup %d hold %d" $label \
+      [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+      [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast] \
+      [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+    if { $case ne "" } {
+      unset_case_analysis [get_ports scan_en]
+    }
+  }
+  puts $out [format "slew violations %d, capacitance violations %d" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+  puts $out ""
+  close $out
+}
+set eco_report $reports_dir/5_3_eco.rpt
+close [open $eco_report w]
+write_slack_summary "routed, extracted parasitics" $eco_report
+
+# CELLS BEFORE REPAIR
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+# Slew and capacitance first, then hold with a small margin over the extracted delays, and setup only where
+# hold buffers or resizing pushed a path over.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set eco_hold_margin 5
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -hold -hold_margin $eco_hold_margin -skip_last_gasp
+
+# LEGALIZATION
+# Cells that repair neither added nor resized are locked, so that only the new and resized ones move.
+set added {}
+set resized {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters_before $name] } {
+    lappend added $name
+  } elseif { [dict get $masters_before $name] ne [[$inst getMaster] getName] } {
+    lappend resized $name
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $reports_dir/5_3_congestion.rpt
+
+set out [open $eco_report a]
+puts $out "cells added [llength $added], resized [llength $resized]"
+foreach prefix {hold rebuffer split wire place} {
+  set count [llength [lsearch -all -glob $added ${prefix}*]]
+  if { $count > 0 } {
+    puts $out "  added $prefix*: $count"
+  }
+}
+puts $out ""
+close $out
+
+# ECO ROUTE
+set_routing_layers -signal M1-$top_signal_layer -clock $clock_layers
+set route_start [clock seconds]
+detailed_route -output_drc $reports_dir/5_3_route_drc.rpt -verbose 1
+set eco_violations [drt::detailed_route_num_drvs]
+puts "ECO route: $eco_violations violations after [expr {[clock seconds] - $route_start}] s"
+if { $eco_violations > 0 } {
+  utl::error FLW 541 "$eco_violations routing violations after the ECO route"
+}
+
+set unrouted 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  if { [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL" } {
+    puts "unrouted net [$net getName]"
+    incr unrouted
+  }
+}
+if { $unrouted > 0 } {
+  utl::error FLW 542 "$unrouted nets are not routed after the ECO"
+}
+check_antennas -report_file $reports_dir/5_3_antenna.rpt
+
+# TIMING AFTER
+read_extracted $results_dir/5_3_eco.spef
+write_slack_summary "after the ECO, extracted parasitics" $eco_report
+report_checks -corner slow -path_delay max -format full_clock_expanded -digits 1 >> $eco_report
+report_checks -corner fast -path_delay min -format full_clock_expanded -digits 1 >> $eco_report
+set out [open $eco_report a]
+puts $out "ECO route [expr {[clock seconds] - $route_start}] s, ECO in all [expr {[clock seconds] - $eco_start}] s"
+close $out
+puts [exec head -20 $eco_report]
+
+report_design_area
+write_db $results_dir/5_3_eco.odb
