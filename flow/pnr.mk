@@ -2,7 +2,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 PNR_DIR ?= build/flow
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
 OPENROAD ?= openroad
 PNR_SCAN_DB ?= $(PNR_DIR)/1_scan.odb
 PNR_COMMON = flow/pnr_settings.tcl flow/pnr.mk
