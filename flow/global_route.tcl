@@ -15,6 +15,11 @@ if { !$ideal_clocks } {
   set_propagated_clock [all_clocks]
 }
 source $rc_script
+
+# The platform's layer capacitance put the global route estimate at 1.7 times the extracted wire capacitance
+# (median over 71,000 nets of R07), so repair saw hold paths about 10 ps slower than they were routed. The
+# capacitance fitted to the extraction is used here, where the last repair before routing is judged.
+source [file join [file dirname [info script]] layer_rc.tcl]
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Sign-off holds scan_en by case analysis, so its own fanout is kept out of repair as in the tree stage.

@@ -11,7 +11,7 @@ ROUTE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7
 ROUTE_GDS = $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # STAGE INPUTS
-pnr_inputs_5_1_global_route = flow/global_route.tcl flow/timing_corners.tcl flow/route.mk \
+pnr_inputs_5_1_global_route = flow/global_route.tcl flow/layer_rc.tcl flow/timing_corners.tcl flow/route.mk \
   $(PNR_DIR)/4_2_cts_repair.odb $(PNR_SDC)
 pnr_inputs_5_2_detail_route = flow/detail_route.tcl flow/eco.tcl flow/timing_corners.tcl flow/route.mk \
   $(PNR_DIR)/5_1_global_route.odb $(PNR_SDC)
