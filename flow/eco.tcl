@@ -62,13 +62,15 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Slew and capacitance first, then hold with a small margin over the extracted delays, and setup only where
-# hold buffers or resizing pushed a path over.
+# Slew and capacitance first, then setup and hold over the extracted delays. The ECO route moves the wires of
+# neighbouring nets too: on R05's routing it took the worst setup path from +2.1 to -2.5 ps without touching a
+# cell on it, so setup is repaired to 10 ps and hold to 5 ps.
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set eco_setup_margin 10
 set eco_hold_margin 5
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -hold -hold_margin $eco_hold_margin -skip_last_gasp
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_last_gasp
 
 # LEGALIZATION
 # Cells that repair neither added nor resized are locked, so that only the new and resized ones move.
