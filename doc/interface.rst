@@ -93,11 +93,11 @@ Ports
    * - ``scan_in[7:0]``
      - in
      - both
-     - scan chain inputs
+     - scan chain inputs, bits 5:0 to ``core_clk`` chains and bits 7:6 to ``cfg_clk`` chains
    * - ``scan_out[7:0]``
      - out
      - both
-     - scan chain outputs, driven low until the chains are stitched
+     - scan chain outputs, clocked as ``scan_in``. The RTL drives them low, and the chains are stitched in the layout
 
 The AXI4-Lite ``awprot`` and ``arprot`` signals are not present. Addresses are byte addresses of 32-bit registers, and the two low address bits are ignored.
 
@@ -357,4 +357,4 @@ In the first cycle after the pin is sampled high again, the ports are ready: a b
 Test mode
 ---------
 
-With ``scan_en`` high, the clock gates pass the clock, the SRAM chip enables are held off and the scan chains shift from ``scan_in`` to ``scan_out``. Both clocks run at 10 ns in shift. Leaving shift needs both resets before functional traffic.
+With ``scan_en`` high, the clock gates pass the clock, the SRAM chip enables are held off and the scan chains shift from ``scan_in`` to ``scan_out``. Both clocks run at 10 ns in shift, in phase. Leaving shift needs both resets before functional traffic. The chain lengths and the polarity at ``scan_out`` follow from the layout and are given in *Integration of rdo_estimator*, section Test.

@@ -1,7 +1,7 @@
 Matlockite-RDO plan
 ===================
 
-``rdo_estimator`` prices transform-coefficient candidates for mode decision in an HEVC/VVC encoder pipe. Each candidate is one transform unit of 4x4 to 32x32 signed 16-bit coefficients. We quantize every coefficient with a deadzone quantizer, add up the squared remainders (distortion) and the rate-table entries of the level magnitudes (rate), find the last nonzero scan position, form cost = distortion x norm + lambda x rate, and return one 128-bit result per candidate, flagging the cheapest candidate of each block. The block is one flat level on ASAP7 with eight ``fakeram_256x64`` macros, about 50,000 placed cells at ``LANES`` = 8, and a 1.0625 GHz core clock. Ports, registers, the result word and the arithmetic are given in the interface document beside this one, and the C model under ``model/`` is the reference for every bit.
+``rdo_estimator`` prices transform-coefficient candidates for mode decision in an HEVC/VVC encoder pipe. Each candidate is one transform unit of 4x4 to 32x32 signed 16-bit coefficients. We quantize every coefficient with a deadzone quantizer, add up the squared remainders (distortion) and the rate-table entries of the level magnitudes (rate), find the last nonzero scan position, form cost = distortion x norm + lambda x rate, and return one 128-bit result per candidate, flagging the cheapest candidate of each block. The block is one flat level on ASAP7 with eight ``fakeram_256x64`` macros, about 84,000 placed cells at ``LANES`` = 8 (corrected from the 50,000 first planned, see Sizing), and a 1.0625 GHz core clock. Ports, registers, the result word and the arithmetic are given in the interface document beside this one, and the C model under ``model/`` is the reference for every bit.
 
 Data flow
 ---------
@@ -27,7 +27,7 @@ Coefficients enter on the south edge, are written into one of two SRAM sets, rea
    * - read sequencer
      - ``rdo_read_sequencer``
      - core
-     - reads a closed set candidate by candidate in group scan order, masks rows never written, issues a candidate only against a result-queue credit
+     - drives the enable and address of every bank, passing the ingest's writes through, reads a closed set candidate by candidate in group scan order, masks rows never written, issues a candidate only against a result-queue credit
    * - scan network
      - ``rdo_scan_network``
      - core
@@ -136,13 +136,13 @@ Clocks, resets and modes
 - ``cfg_clk`` is divided outside from the same source, synchronous 2:1 and in phase, and enters as a port. Crossings between the clocks are plain synchronous paths timed at 941 ps, and the two trees are balanced to each other at the crossing registers.
 - A one-cycle ``core_clk`` event cannot be seen by ``cfg_clk``, so every event that software reads is held in a core-domain register (``ERROR``, the busy counters).
 - Each reset is registered once at its pin, replicated beside each port, and gates every handshake output of that port (R3).
-- ``shift`` mode: ``scan_en`` high, both clocks at 10 ns, SRAM chip enables held off. Eight chains, none mixing ``core_clk`` and ``cfg_clk`` flops, stitched by placement.
-- Clock gating: lane stages and the lane-parameter registers by lane-cycle valid, group and window registers, result-queue entries, configuration register groups. Every gate is an ``rdo_clock_gate``.
+- ``shift`` mode: ``scan_en`` high, both clocks at 10 ns, SRAM chip enables held off. Eight chains, none mixing ``core_clk`` and ``cfg_clk`` flops, are stitched after detailed placement in placement order, chains 0 to 5 on ``core_clk`` and chains 6 and 7 on ``cfg_clk``. Their lengths are in the integration notes (section Test).
+- Clock gating: the ingest's pin register (by ``tready``) and descriptor-queue entries, the group and window registers, lane stages and the lane-parameter registers by lane-cycle valid, the reduction's window and accumulator registers, the cost stages, the result-queue entries and output register, and the configuration register groups. Every gate is an ``rdo_clock_gate``.
 
 Unit interfaces
 ---------------
 
-All core units take ``clk`` (``core_clk``), ``rst_n`` (the registered core reset, active low) and, where they gate clocks, ``scan_en``. Buses of per-lane or per-slot values are packed with element 0 in the low bits.
+All core units take ``clk`` (``core_clk``), ``rst_n`` (the registered core reset, active low) and, where they gate clocks, ``scan_en``. The lanes are the exception: they take the seven gated stage clocks (``stage_clk``) from ``rdo_lane_params`` and have no reset. The ingest and the result queue also take the core reset pin itself (``rst_pin_n``) for the reset copies beside their ports. Buses of per-lane or per-slot values are packed with element 0 in the low bits.
 
 Lane cycle, from ``rdo_scan_network`` to ``rdo_lane_params`` and the lanes:
 
@@ -187,13 +187,13 @@ Results, from ``rdo_cost`` to ``rdo_result_queue``: ``result_valid``, ``result_d
 Floorplan
 ---------
 
-The outline is a rectangle at 2:1 with the long edge south, sized from the measured cell area of the first scanned netlist at 46% utilization, and frozen at RTL freeze (R9), which holds it at a die of 267.30 x 135.00 um. Eight macros of 16.72 x 42.0 um are 5,618 um2. The first estimate of 7,300 um2 of cells gave a core of about 28,000 um2. The scanned netlist measured 10,566 um2 of cells (76,494 cells, 10,371 scan flops, run R01), so the core at 46% is 35,150 um2, 265.14 x 132.57 um, in a die of 267.30 x 135.00 um.
+The outline is a rectangle at 2:1 with the long edge south, sized from the measured cell area of the first scanned netlist at 46% utilization, and frozen at RTL freeze (R9), which holds it at a die of 267.30 x 135.00 um. Eight macros of 16.72 x 42.0 um are 5,618 um2. The first estimate of 7,300 um2 of cells gave a core of about 28,000 um2. The scanned netlist measured 10,566 um2 of cells (76,494 cells, 10,371 scan flops, run R01), so the core at 46% is about 35,180 um2. Whole rows and sites at 2:1 round it to 265.14 x 132.57 um (35,150 um2), in a die of 267.30 x 135.00 um with 1.08 um margins (1.35 um on the south side, so that the north core edge falls on the M4 track grid of the SRAM pins).
 
 - Macros sit flush with the north core edge, unrotated or mirrored about the y axis so that their M4 pins face a shared channel of at least 15 um (15.03 um on the site grid), kept free of placed logic by a soft blockage. Pairs {0, 2} and {1, 3} of set 0 sit in the north-west and {4, 6} and {5, 7} of set 1 in the north-east. A pair shares write data and address in its channel.
-- South edge: ``s_axis_coef_*`` on the west half and ``m_axis_res_*`` on the east half, each in ascending bit order from west to east, then ``tuser``, ``tlast``, ``tvalid``, ``tready``. This is the pin order of the transform and mode-decision neighbours.
-- West edge: clocks at mid-height, resets, ``s_axil_*`` and ``scan_*``.
+- South edge, on M5 at a pitch of 0.864 um: ``s_axis_coef_*`` centred on the west half and ``m_axis_res_*`` on the east half, each with ``tdata`` in ascending bit order from west to east, then ``tuser`` (coefficients only), ``tlast``, ``tvalid``, ``tready``. This is the pin order of the transform and mode-decision neighbours. The positions are tabled in the integration notes (*Integration of rdo_estimator*, section Pin map).
+- West edge, on M4 at a pitch of 0.384 um and below the SRAMs: the clocks at mid-height with their resets beside them, ``scan_en``, ``scan_in`` and ``scan_out`` above, ``s_axil_*`` below.
 - Logic follows the data: ingest behind its pins in the south-west, the 128-bit write bus north to both sets, the 512 read bits south out of the channels into the scan network at the centre, the lanes around it with the lane parameters between them, reduction below the centre, cost and the result queue behind the result pins in the south-east, configuration in the west.
-- Signals and clocks route on M1 to M7. Power: rails on M1 and M2, straps on M5 and M6 (5.4 um pitch for each net) and M7 (10.8 um) that carry the rails up, the block mesh on M8 (5.4 um) and M9 (10.8 um), supply pins on M9. The via stacks from M2 to M5 set most of the drop. M5 once had twice as many straps for that reason, but its stacks cut the M3 and M4 tracks so often that detailed routing took four times as long (run R05). Sign-off reads 0.87% of drop on this grid, against 3%.
+- Signals route on M2 to M7, with M1 opened to the detailed router for pin access, and clocks on M4 to M7. M8 and M9 carry power only. Power: rails on M1 and M2, straps on M5 and M6 (5.4 um pitch for each net) and M7 (10.8 um) that carry the rails up, the block mesh on M8 (5.4 um) and M9 (10.8 um), supply pins on M9. The via stacks from M2 to M5 set most of the drop. M5 once had twice as many straps for that reason, but its stacks cut the M3 and M4 tracks so often that detailed routing took four times as long (run R05). The drop that sign-off measured on this grid is given under Power.
 - Vt: LVT for flops, clock tree and default logic, SLVT only where repair needs it, at most 35% of cells.
 
 Timing budgets
@@ -224,16 +224,18 @@ Timing budgets
    * - cfg register through slot select to a lane parameter register
      - 941 ps (a ``cfg_clk`` launch is seen by a ``core_clk`` capture one core period later)
 
-Port registers must clock within the sign-off window of the mean clock arrival. The SRAM inputs need 50 ps of hold at every corner. The SRAM clock pins are taken off the tree builder's macro tree and hung on the register tree, at or ahead of the registers that drive their inputs, because a later SRAM clock makes its input hold worse. An early SRAM clock costs the write and address paths some setup and gives the read path, which has about 600 ps to spare, more. Where no tap meets both the input hold and setup of a bank (banks 0 and 1 in run R03), hold buffers fix its write data. Every figure that rests on the macro's typical-only timing view is an estimate.
+Port registers must clock within the sign-off window of 5% of the period around the mean clock arrival (47 ps for ``core_clk``), and the port budgets refer to that mean arrival, so they follow the built tree. Sign-off measured 26.8 ps at TT (run R07). The SRAM inputs need 50 ps of hold at every corner. The SRAM clock pins are taken off the tree builder's macro tree. Each is hung, through a BUFx12 of its own and a repeater every 20 um, on the register-tree leaf nearest to it, and its buffer is then moved up the branch to an earlier net while the SRAM's input hold is short of 10 ps and its input setup keeps 30 ps, because a later SRAM clock makes its input hold worse. On the final database the SRAM clocks arrive on average 25.3 ps after the registers at SS (run R06). An early SRAM clock costs the write and address paths some setup and gives the read path, which has about 600 ps to spare, more. Where no tap meets both the input hold and setup of a bank (banks 0 and 1 in run R03), hold buffers fix its write data. Every figure that rests on the macro's typical-only timing view is an estimate.
 
 Power
 -----
 
-We expect 30 to 50 mW of logic at the typical corner plus 5 mW for each SRAM in the drop analysis. The static drop must stay within 3% on each rail, fed from the M9 supply pins. The SRAMs put 40 mW into the north band, so the mesh over them must be dense there.
+We expected 30 to 50 mW of logic at the typical corner plus 5 mW for each SRAM in the drop analysis. The static drop must stay within 3% on each rail, fed from the M9 supply pins. The SRAMs put at least 40 mW into the north band, so the mesh over them must be dense there.
+
+Sign-off measured 85.2 mW at TT on the workload run (run R07). Run R06, with the same total, put 64.3 mW in the SRAMs (their Liberty power and the 5 mW added for each), which leaves about 21 mW for the logic and its 7.0 mW clock network, below the expectation. The static drop is 0.87% on VDD (6.1 mV) and 0.81% on VSS, against 3% (run R07). Both figures rest on the SRAM's typical-only view and are estimates.
 
 Sizing
 ------
 
 The first synthesis counts the cells by unit. ``LANES`` is then set within 6 to 12 to come nearest 50,000 placed cells, keeping 8 where two counts lie about equally near. Below 8 the read side takes longer than 128 cycles per 32x32 candidate. Above 8 the ingest still bounds the steady rate. If the count at 8 is far from 50,000, the planned size is corrected, never padded or cut.
 
-The first synthesis gave 76,494 cells at 8 lanes, of which the lanes are about 56% (run R01). Six lanes would still be about 66,000 cells and would need 171 cycles per 32x32 candidate, so ``LANES`` stays at 8 and the planned size is corrected to the measured one: about 76,000 synthesized and 82,000 placed cells.
+The first synthesis gave 76,494 cells at 8 lanes, of which the lanes are about 56% (run R01). Six lanes would still be about 66,000 cells and would need 171 cycles per 32x32 candidate, so ``LANES`` stays at 8 and the planned size is corrected to the measured one: about 76,000 synthesized and 82,000 placed cells. The clean build of run R07 gave 76,117 synthesized cells and 83,509 after routing, taps and fill excluded.

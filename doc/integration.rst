@@ -1,0 +1,323 @@
+Integration of rdo_estimator
+============================
+
+``rdo_estimator`` is a hard block of 267.30 x 135.00 um (LEF class BLOCK) that prices the transform candidates of one encode pipe, so the SoC places two of them, one per pipe. Each holds eight ``fakeram_256x64`` macros along its north edge and about 84,000 standard cells (83,509 after routing, run R07). Signals use M1 to M7. M8 and M9 carry only the block's power mesh, with the supply pins on M9. The coefficient and result streams leave on the south edge, where the transform block and the mode-decision block abut. Clocks, resets, AXI4-Lite and scan are on the west edge.
+
+The behaviour at the ports is specified in *Interface of rdo_estimator*, and these notes add what the parent needs to place, clock, supply and time the block.
+
+Pin map
+-------
+
+Positions are pin centres in um from the lower-left corner of the die, with the block unrotated. They were read from the final database of the R06 build with ``scripts/pin_map.tcl``::
+
+   PIN_MAP_DB=build/flow/6_final.odb openroad -exit -no_init -threads 2 scripts/pin_map.tcl
+
+R07 rebuilt the floorplan, pin and power-grid stages from the same inputs, but its database was not read.
+
+South edge, M5, pins of 0.024 x 0.192 um at the die edge (y = 0.096), pitch 0.864 um (18 M5 tracks):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - pins, in order from west to east
+     - first x
+     - last x
+   * - ``s_axis_coef_tdata[0]`` to ``[127]``
+     - 3.756
+     - 113.484
+   * - ``s_axis_coef_tuser[0]`` to ``[15]``
+     - 114.348
+     - 127.308
+   * - ``s_axis_coef_tlast``, ``tvalid``, ``tready``
+     - 128.172
+     - 129.900
+   * - ``m_axis_res_tdata[0]`` to ``[127]``
+     - 144.300
+     - 254.028
+   * - ``m_axis_res_tlast``, ``tvalid``, ``tready``
+     - 254.892
+     - 256.620
+
+Each row runs on at the same pitch, so ``tdata[n]`` of either stream lies at its first x plus 0.864 n. The coefficient pins are centred on the west half of the die and the result pins on the east half, with 14.4 um free between them.
+
+West edge, M4, pins of 0.192 x 0.024 um at the die edge (x = 0.096), pitch 0.384 um, in the order listed from north to south:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - pins
+     - y of the first
+     - y of the last
+   * - ``scan_out[7]`` to ``[0]``
+     - 74.748
+     - 72.060
+   * - ``scan_in[7]`` to ``[0]``
+     - 71.676
+     - 68.988
+   * - ``scan_en``, ``core_rst_n``, ``core_clk``
+     - 68.604
+     - 67.836
+   * - ``cfg_clk``, ``cfg_rst_n``
+     - 67.452
+     - 67.068
+   * - ``s_axil_awaddr[0]`` to ``[11]``, ``awvalid``, ``awready``
+     - 66.684
+     - 61.692
+   * - ``s_axil_wdata[0]`` to ``[31]``, ``wstrb[0]`` to ``[3]``, ``wvalid``, ``wready``
+     - 61.308
+     - 47.100
+   * - ``s_axil_bresp[0]``, ``[1]``, ``bvalid``, ``bready``
+     - 46.716
+     - 45.564
+   * - ``s_axil_araddr[0]`` to ``[11]``, ``arvalid``, ``arready``
+     - 45.180
+     - 40.188
+   * - ``s_axil_rdata[0]`` to ``[31]``, ``rresp[0]``, ``[1]``, ``rvalid``, ``rready``
+     - 39.804
+     - 26.364
+
+Scan bits count up northward and AXI4-Lite bits count down southward from the clocks. Every west pin lies between 26.4 and 74.8 um, below the SRAM band, which starts at y = 91.92 um.
+
+Port timing
+-----------
+
+The functional SDC (the hand-off ``rdo_estimator.sdc``) drives every input from a ``BUFx2_ASAP7_75t_L`` and budgets the logic outside each port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 22 20
+
+   * - ports
+     - clock
+     - outside, in and out (ps)
+     - output load
+   * - ``s_axis_coef_*``, ``m_axis_res_*``
+     - ``core_clk``
+     - 380
+     - 4 fF
+   * - ``s_axil_*``
+     - ``cfg_clk``
+     - 941
+     - 10 fF
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 380
+     -
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 380
+     -
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``core_clk``, ``cfg_clk`` for bits 7:6 of ``scan_in`` and ``scan_out``
+     - 380
+     - 10 fF
+
+The block was timed with these drivers and loads, so the neighbours must drive each input at least as strongly as a ``BUFx2_ASAP7_75t_L`` and load each output with no more than the figure above, wire included. The transform block must bring a coefficient beat to the pins within 380 ps of its clock edge, clock-to-output and wire included, and the mode-decision block has 380 ps from the result pins to its register, setup included. The minimum delays are 0 on every port, so the block was timed for hold against outside paths of zero delay.
+
+The budgets are measured from the mean clock arrival of the block's own tree. Once the tree is built, each port delay refers to the register clock pin whose arrival is nearest the mean of its clock, so the port budgets follow the built tree. The neighbour registers must be clocked at that instant, which is the clock at the block's pin plus the insertion delay given below. A neighbour clocked earlier gains that time on paths into the block and loses it on paths out of it. The registers at the ports themselves clock close to the mean, as the next section gives.
+
+Note that the SDC takes ``at_mean_arrival`` from the sign-off command's ``sdc.tcl``, which a parent flow must also provide if it reads this SDC.
+
+The timing models give 1.25 fF on each clock pin at SS (1.48 fF at FF), 15 fF on ``core_rst_n``, which reaches the reset copies beside both stream ports, and at most 4.9 fF on every other input (views of the R06 build).
+
+Clocks and resets
+-----------------
+
+``core_clk`` has a period of 941 ps. ``cfg_clk`` has 1,882 ps and is divided 2:1 outside the block from the ``core_clk`` source, in phase, so that at the pins each ``cfg_clk`` rise falls on every second ``core_clk`` rise. The block has no synchronizer between the two. Crossings are timed as synchronous paths of one core period with both clocks aligned at the pins, and the two trees inside are balanced to each other at the crossing registers. The parent must keep the clocks aligned at the pins, because any offset between them comes straight off the crossing paths. Each clock pin feeds a ``BUFx12_ASAP7_75t_L`` placed at the pin.
+
+Clock arrival at the sinks, extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 18 18
+
+   * - figure
+     - corner
+     - value
+     - run
+   * - ``core_clk`` insertion, mean over the registers, and skew
+     - SS
+     - 408 ps, 77 ps
+     - R07
+   * - ``cfg_clk`` insertion, mean, and skew
+     - SS
+     - 404 ps, 17 ps
+     - R07
+   * - ``core_clk`` insertion, mean, and skew
+     - FF
+     - 251.0 ps, 46.9 ps
+     - R06
+   * - ``cfg_clk`` insertion, mean, and skew
+     - FF
+     - 238.8 ps, 10.7 ps
+     - R06
+   * - SRAM clocks against the mean of the registers
+     - SS
+     - +25.3 ps
+     - R06
+   * - port registers against the mean (window 47 ps)
+     - TT
+     - 26.8 ps
+     - R07
+   * - worst clock-pin slew (limit 60 ps at TT)
+     - TT
+     - 35 ps
+     - R07
+   * - worst clock-pin slew
+     - SS
+     - 47.5 ps
+     - R07
+
+Both resets are synchronous and active low, and each is registered once at its pin, with no synchronizer. The parent must drive ``core_rst_n`` from a ``core_clk`` register and ``cfg_rst_n`` from a ``cfg_clk`` register, within the budgets above, with the clock running. As *Interface of rdo_estimator* (section Resets) specifies, the logic behind a pin is in reset in every cycle that follows an edge at which the pin was sampled low, and every handshake output of its ports is low in those cycles. In the first cycle after the pin is sampled high again, the ports accept transfers. The testbench holds both resets for eight core cycles and releases them together.
+
+Either domain can be reset alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - outcome
+   * - ``core_rst_n``
+     - Partly received and in-flight candidates are dropped without a result, both SRAM sets become empty, ``ERROR`` and the busy bits clear and a new block starts. The configuration is kept, and the first beat accepted afterwards starts a new candidate.
+   * - ``cfg_rst_n``
+     - Every configuration register returns to 0 and an AXI4-Lite transfer in progress is dropped. The core keeps running, candidates in flight use the reset values from the cycle the reset acts, and ``ERROR`` is not cleared.
+
+Power
+-----
+
+The block's mesh is M8 (horizontal, 1.6 um straps at 5.4 um for each net) under M9 (vertical, 1.6 um at 10.8 um for each net), and the supply pins are the M9 straps themselves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 16 14 14 16
+
+   * - net
+     - pins
+     - first x
+     - last x
+     - pitch
+     - width
+     - y
+   * - VDD
+     - 24
+     - 10.480
+     - 258.880
+     - 10.8
+     - 1.6
+     - 1.341 to 133.929
+   * - VSS
+     - 25
+     - 5.080
+     - 264.280
+     - 10.8
+     - 1.6
+     - 1.341 to 133.929
+
+VDD and VSS alternate 5.4 um apart, which leaves 3.8 um between neighbouring straps. Nothing of the block lies above M9, so the parent can connect with horizontal straps on the Pad layer and V9 cuts onto these pins, or run its own M9 straps on the same x positions into the pin ends. An M9 grid of the parent lines up only if it repeats every 10.8 um with VSS 5.08 um and VDD 10.48 um east of the block's origin. Neither has been built or checked.
+
+Sign-off figures of the block alone, with ideal supplies at each of its M9 pin shapes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - figure
+     - value
+     - run
+   * - power, workload run on the final netlist, TT
+     - 85.2 mW
+     - R07
+   * - of which the SRAMs (5 mW each included)
+     - 64.3 mW
+     - R06
+   * - of which the clock network
+     - 7.0 mW
+     - R06
+   * - static drop, VDD
+     - 0.87% (6.1 mV)
+     - R07
+   * - static drop, VSS
+     - 0.81%
+     - R07
+
+Power and drop both rest on the SRAM's Liberty, which has typical values only, and on 5 mW added for each SRAM, so they are estimates. The specification limits the static drop to 3% per rail, and the drops of the parent grid and of the block add at the block's cells. With the block's own share, the parent may drop at most 2.13% of VDD (14.9 mV at 0.7 V) and 2.19% on VSS (15.3 mV) at the block's M9 pins. These shares should be checked again when the SRAM has real power views.
+
+Test
+----
+
+The eight scan chains are stitched after placement, and no chain mixes clocks. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - chains
+     - clock
+     - flops
+   * - 0 to 5
+     - ``core_clk``
+     - 1,476 each
+   * - 6
+     - ``cfg_clk``
+     - 813
+   * - 7
+     - ``cfg_clk``
+     - 814
+
+The lengths are those of the stitching stage's chain report and of R07. Each flop takes its scan input from the inverted output (QN) of the one before, so chain 6, with an odd length, returns its pattern inverted, and the others return it unchanged.
+
+In shift mode ``scan_en`` is high and both clocks run at 10 ns (100 MHz) and in phase. ``scan_en`` opens every clock gate, selects the scan inputs and holds the SRAM chip enables off. A full load or unload takes 1,476 cycles (14.8 us). The shift SDC budgets every port at 5,000 ps, each scan port against the clock of its chain, with 10 fF on every output. In functional mode ``scan_en`` must be held low. After shift, both resets must be applied before functional traffic.
+
+Our own shift simulation on the final netlist passed 256 random bits through every chain (R07). No capture patterns or fault coverage exist for the block.
+
+Views and timing model
+----------------------
+
+``make views`` writes the hand-off set into ``build/flow/views/`` from the final database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - content
+   * - ``rdo_estimator.lef``
+     - abstract, 267.3 x 135 um, pins and obstructions on every layer the block uses
+   * - ``rdo_estimator_ss.lib``
+     - timing model at SS (0.63 V, 100 C), for setup
+   * - ``rdo_estimator_ff.lib``
+     - timing model at FF (0.77 V, 0 C), for hold
+   * - ``rdo_estimator.v``
+     - netlist without fill, decap and tap cells
+   * - ``rdo_estimator_pwr.v``
+     - netlist with every cell and its supply connections, for LVS
+   * - ``rdo_estimator.spef``
+     - parasitics of the final database, one RC corner for both timing corners
+   * - ``rdo_estimator.sdc``
+     - the functional SDC as sign-off reads it, driving cells included
+   * - ``rdo_estimator.gds``
+     - layout, with the SRAMs as empty black boxes
+
+Each Liberty model is written in an OpenROAD session with only its corner loaded, from the SPEF and a copy of the functional SDC without ``set_driving_cell``. With both corners loaded, the fast model took the slow clock-to-output and hid hold misses, and with driving cells the BUFx2 was counted into every arc from an input. The models cover functional mode only (``scan_en`` held low), and their port arcs include the clock insertion of the built tree, so the parent times them with its clocks at the block's pins. There is no TT model.
+
+The SRAM has a typical-only timing view, which both models use with a 10% derate. Every arc through an SRAM, the SRAM input hold, and the power and drop figures rest on that view and are estimates. The SRAMs stay abstract in the GDS, under their LEF pins, so the parent's layout and LVS must treat them as black boxes in the same way. The block's own LVS passed on that basis, tracing metal and vias to the cell pins, because the kit has no LVS deck (R07).
+
+The views now in the build folder were written by the R06 build.
+
+C model
+-------
+
+The C model under ``model/`` (C99, gcc) is the bit-exact reference for every result word. ``make model`` builds the case generator ``rdo_gen`` and the self-test ``rdo_check`` into ``build/model/``, ``make model-check`` runs the self-test, and ``make cases`` writes the stimulus and expected results that the testbench replays. A program includes ``rdo_model.h``, mirrors each AXI4-Lite write with ``rdo_config_write`` and feeds beats to ``rdo_stream_beat``, which returns 1 with the packed result word when a candidate closes. It can predict the result stream in an SoC testbench or in a model of the mode-decision block.
+
+Open items
+----------
+
+State at run R07: **not signed off**. The sign-off verdict is SIGNOFF OPEN. Setup is met in both modes at every corner and every other check passed, but two misses stand on the pending list:
+
+- Hold misses by 18.2 ps at FF in functional mode (80 endpoints) and by 29.9 ps in shift (83 endpoints). The worst path runs from ``scan_in[0]`` to the first flop of chain 0, and the others end on scan inputs near the scan pins and on the write-data pins of SRAM bank 0.
+- 22 pins exceed the 0.32 ns Liberty slew limit at FF and 1 at SS, the worst at 0.334 ns.
+
+The flow has no repair on the routed database yet. That repair will change the netlist, the parasitics and the timing models, so the parent must take the views of the run that signs the block off. The comparison of the final netlist with the RTL leaves 666 of 32,722 points to random cycles instead of a proof. Power and drop stay estimates until the SRAM has views beyond typical. Nothing has been analysed at the parent level: grid, clock alignment and hold at the pins.
