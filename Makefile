@@ -9,8 +9,8 @@ RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('design.jso
 SIM_MODELS := sim/fakeram_256x64.sv sim/icg_cells.v
 BENCH_RUNS := $(shell python3 -c "import json;print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
 
-.PHONY: all model cases cases-check model-check sim xcheck lint test signoff signoff-ci early check-global check-fault clean \
-  scan-sim-final scan-sim-fault vt-share vt-share-fault check-final check-final-fault clock-final
+.PHONY: all model cases cases-check model-check sim xcheck lint test signoff signoff-ci early check-global check-fault \
+  placed-checks clean scan-sim-final vt-share check-final clock-final
 
 all: model sim
 
@@ -57,6 +57,10 @@ include flow/cts.mk
 include flow/route.mk
 include flow/views.mk
 
+# ORFS synthesis runs serially even under make -j, because its rule names 1_2_yosys.v and 1_2_yosys.sdc as
+# separate targets, and Yosys then ran twice at once on the same outputs.
+SYNTH_ORFS += -j 1
+
 # SIGN-OFF
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
@@ -65,12 +69,15 @@ early: $(BUILD)/flow/3_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_1_global_place.odb
 
 # Floorplan and scan targets on the globally placed database, then once on a copy with a turned SRAM,
-# which must fail.
-check-global: $(BUILD)/flow/3_1_global_place.odb
-	CHECK_DB=$< openroad -exit -no_init scripts/check_floorplan.tcl
+# which must fail. Neither builds the database, so that a sign-off fault's copy never starts a stage, and a
+# missing database fails the check.
+PLACED_DB := $(BUILD)/flow/3_1_global_place.odb
 
-check-fault: $(BUILD)/flow/3_1_global_place.odb
-	CHECK_SOURCE_DB=$< CHECK_BAD_DB=$(BUILD)/flow/check_fault.odb openroad -exit -no_init scripts/rotate_macro.tcl \
+check-global:
+	CHECK_DB=$(PLACED_DB) openroad -exit -no_init scripts/check_floorplan.tcl
+
+check-fault:
+	CHECK_SOURCE_DB=$(PLACED_DB) CHECK_BAD_DB=$(BUILD)/flow/check_fault.odb openroad -exit -no_init scripts/rotate_macro.tcl \
 	  > $(BUILD)/flow/logs/check_fault.log 2>&1
 	if CHECK_DB=$(BUILD)/flow/check_fault.odb openroad -exit -no_init scripts/check_floorplan.tcl \
 	  >> $(BUILD)/flow/logs/check_fault.log 2>&1; then echo "the floorplan check passed a turned SRAM"; exit 1; fi
@@ -93,39 +100,18 @@ signoff: gds views
 	done; exit $$status
 
 # OWN CHECKS
-OWN_CHECKS := scan-sim-final scan-sim-fault xcheck vt-share vt-share-fault check-final check-final-fault \
-  clock-final check_overflow check_overflow_fault
+# These read the final files without building them, since 'make signoff' has built them first. Their bad inputs
+# are [[fault]] entries of the sign-off configuration, which the faults check plants in a copy.
+OWN_CHECKS := scan-sim-final xcheck vt-share check-final clock-final check_overflow views-check views-check-fault
 
-scan-sim-final: $(PNR_DIR)/6_final.odb
+scan-sim-final:
 	SCAN_SIM_DIR=$(BUILD)/scan_sim_final scripts/scan_shift_sim.sh $(PNR_DIR)/6_final.v $(PNR_DIR)/reports/scan_chains.txt
 
-# One scan input re-tied to scan_en must break its chain.
-scan-sim-fault: $(PNR_DIR)/6_final.odb
-	@mkdir -p $(BUILD)/scan_sim_fault
-	python3 -c "import re,sys; t=open(sys.argv[1]).read(); open(sys.argv[2],'w').write(re.sub(r'\.SI\([^)]*\)', '.SI(scan_en)', t, count=1))" \
-	  $(PNR_DIR)/6_final.v $(BUILD)/scan_sim_fault/6_final_broken.v
-	@if SCAN_SIM_DIR=$(BUILD)/scan_sim_fault scripts/scan_shift_sim.sh $(BUILD)/scan_sim_fault/6_final_broken.v \
-	  $(PNR_DIR)/reports/scan_chains.txt; then echo "the scan simulation passed a broken chain"; exit 1; fi
-	@echo "scan simulation rejects a broken chain"
-
-vt-share: $(PNR_DIR)/6_final.odb
+vt-share:
 	tclsh scripts/vt_share.tcl $(PNR_DIR)/6_final.v
 
-# The final netlist with every LVT cell made SLVT must fail.
-vt-share-fault: $(PNR_DIR)/6_final.odb
-	@mkdir -p $(FINAL_DIR)
-	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(PNR_DIR)/6_final.v > $(FINAL_DIR)/6_final_slvt.v
-	@if tclsh scripts/vt_share.tcl $(FINAL_DIR)/6_final_slvt.v; then echo "the Vt check passed an all-SLVT netlist"; exit 1; fi
-	@echo "Vt check rejects an all-SLVT netlist"
-
-check-final: $(PNR_DIR)/6_final.odb
+check-final:
 	CHECK_DB=$(PNR_DIR)/6_final.odb $(OPENROAD) -exit -no_init scripts/check_final.tcl
-
-check-final-fault: $(PNR_DIR)/6_final.odb
-	CHECK_SOURCE_DB=$< CHECK_BAD_DB=$(PNR_DIR)/check_final_fault.odb $(OPENROAD) -exit -no_init scripts/unplace_cell.tcl
-	@if CHECK_DB=$(PNR_DIR)/check_final_fault.odb $(OPENROAD) -exit -no_init scripts/check_final.tcl; then \
-	  echo "the final check passed an unplaced cell"; exit 1; fi
-	@echo "final check rejects an unplaced cell"
 
 clock-final: views
 	@mkdir -p $(FINAL_DIR)
@@ -135,7 +121,11 @@ clock-final: views
 	cat $(FINAL_DIR)/clock_tree_final.txt
 
 # CI
-test: model-check cases-check signoff-ci xcheck place_global early check-global check-fault
+# The two checks on the placed database name no prerequisite, so they are started here once placement is done.
+test: model-check cases-check signoff-ci xcheck early placed-checks
+
+placed-checks: place_global
+	$(MAKE) --no-print-directory check-global check-fault
 
 clean:
 	rm -rf $(BUILD)/*

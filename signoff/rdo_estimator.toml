@@ -55,3 +55,49 @@ reason = "addresses are byte addresses of 32-bit registers, and the two low bits
 what = "unread_input"
 names = ["s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
 reason = "no register is wider than 24 bits, so the top byte and its strobe are never written"
+
+# OWN CHECKS
+# Each fault damages a built file in the copy, and the project's own check must then reject it. Files over 1 MB
+# reach the copy only when listed in needs, because the build folder is far over 3 GB.
+[[fault]]
+name = "scan_chain_broken"
+build = "python3 tests/faults/retie_scan_input.py build/flow/6_final.v"
+command = "make scan-sim-final"
+says = "SCAN FAIL"
+needs = ["build/flow/6_final.v"]
+
+[[fault]]
+name = "slvt_netlist"
+build = "sed -i 's/_ASAP7_75t_L /_ASAP7_75t_SL /' build/flow/6_final.v"
+command = "make vt-share"
+says = "VT SHARE FAIL"
+needs = ["build/flow/6_final.v"]
+
+[[fault]]
+name = "unplaced_cell"
+build = "CHECK_SOURCE_DB=build/flow/6_final.odb CHECK_BAD_DB=build/flow/6_final.odb openroad -exit -no_init scripts/unplace_cell.tcl"
+command = "make check-final"
+says = "FAIL  placement"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "overflow_on_m3"
+build = "sed -i -e '/^M3 /s/overflow 0$/overflow 17/' -e 's/^total overflow 0$/total overflow 17/' build/flow/reports/5_1_overflow.txt"
+command = "make check_overflow"
+says = "FAIL  M3 overflow 17"
+
+[[fault]]
+name = "turned_sram"
+build = "CHECK_SOURCE_DB=build/flow/3_1_global_place.odb CHECK_BAD_DB=build/flow/3_1_global_place.odb openroad -exit -no_init scripts/rotate_macro.tcl"
+command = "make check-global"
+says = "FAIL  SRAM orientations"
+needs = ["build/flow/3_1_global_place.odb", "build/flow/1_scan.odb"]
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/rdo_estimator.lef"
+built = "build/flow/views/rdo_estimator.lef"
+
+[[rebuilt]]
+committed = "views/rdo_estimator_*.lib"
+built = "build/flow/views/rdo_estimator_*.lib"
