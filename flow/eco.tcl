@@ -70,7 +70,12 @@ set eco_setup_margin 10
 set eco_hold_margin 5
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_last_gasp
+
+# Setup is repaired by Vt swap and sizing only. Rebuffering builds its trees from the global route, which no
+# longer matches the routed nets, and stopped the stage with RSZ-0074 in R10.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_pin_swap -skip_last_gasp
+repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp
 
 # LEGALIZATION
 # Cells that repair neither added nor resized are locked, so that only the new and resized ones move.
