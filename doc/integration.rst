@@ -118,7 +118,7 @@ The block was timed with these drivers and loads, so the neighbours must drive e
 
 The budgets are measured from the mean clock arrival of the block's own tree. Once the tree is built, each port delay refers to the register clock pin whose arrival is nearest the mean of its clock, so the port budgets follow the built tree. The neighbour registers must be clocked at that instant, which is the clock at the block's pin plus the insertion delay given below. A neighbour clocked earlier gains that time on paths into the block and loses it on paths out of it. The registers at the ports themselves clock close to the mean, as the next section gives.
 
-Note that the SDC takes ``at_mean_arrival`` from the sign-off command's ``sdc.tcl``, which a parent flow must also provide if it reads this SDC.
+The functional SDC of the flow computes each reference arrival with a helper of the sign-off command. The hand-off ``rdo_estimator.sdc`` has those values resolved to numbers from the final database at SS, so it reads alone.
 
 The timing models give 1.25 fF on each clock pin at SS (1.48 fF at FF), 15 fF on ``core_rst_n``, which reaches the reset copies beside both stream ports, and at most 4.9 fF on every other input (views of the R06 build).
 
@@ -301,7 +301,7 @@ Views and timing model
    * - ``rdo_estimator.gds``
      - layout, with the SRAMs as empty black boxes
 
-Each Liberty model is written in an OpenROAD session with only its corner loaded, from the SPEF and a copy of the functional SDC without ``set_driving_cell``. With both corners loaded, the fast model took the slow clock-to-output and hid hold misses, and with driving cells the BUFx2 was counted into every arc from an input. The models cover functional mode only (``scan_en`` held low), and their port arcs include the clock insertion of the built tree, so the parent times them with its clocks at the block's pins. There is no TT model.
+Each Liberty model is written in an OpenROAD session with only its corner loaded, from the SPEF and the hand-off SDC without ``set_driving_cell``. With both corners loaded, the fast model took the slow clock-to-output and hid hold misses, and with driving cells the BUFx2 was counted into every arc from an input. ``scan_in`` and ``scan_out`` of each chain are related to that chain's clock, and ``scan_en`` is left free with arcs to both clocks, so that the parent can time it in shift mode. The port arcs include the clock insertion of the built tree, so the parent times the models with its clocks at the block's pins. There is no TT model. ``make views-check`` reads every view back, and the notes beside the committed views (``views/README.md``) give the checks and their figures.
 
 The SRAM has a typical-only timing view, which both models use with a 10% derate. Every arc through an SRAM, the SRAM input hold, and the power and drop figures rest on that view and are estimates. The SRAMs stay abstract in the GDS, under their LEF pins, so the parent's layout and LVS must treat them as black boxes in the same way. The block's own LVS passed on that basis, tracing metal and vias to the cell pins, because the kit has no LVS deck (R07).
 

@@ -106,3 +106,53 @@ Each row is one flow run. Timing is at SS with the func SDC. Area is the standar
      - 0 judged
      - 11,502
      - r07_clean_signoff
+   * - R08
+     - edaa9cb (R07's databases)
+     - study of R07's failing paths, no flow run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r08_hold_slew_causes
+   * - R09
+     - 3704675 (on R05's global route)
+     - detailed route and ECO
+     - -2.5 (ECO, extracted)
+     - -5
+     - +3.8 (FF)
+     - 0
+     - 0 (router)
+     - not measured
+     - r09_eco_trial
+   * - R10a
+     - b5c77fe (clean checkout)
+     - detailed route; ECO stopped with RSZ-0074
+     - -29.2 (routed, extracted)
+     - -712
+     - -5.2 (FF)
+     - 0
+     - 0 (router)
+     - not measured
+     - r10_closure_signoff
+   * - R10
+     - c0c5b92 (clean checkout, staged)
+     - detailed route and ECO to GDS and views; sign-off cut off by the machine's replacement
+     - +3.6 (ECO, extracted)
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 (router)
+     - not measured
+     - r10_closure_signoff
+   * - R11
+     - bfa27c5, b5c77fe
+     - repeatability study and CI time
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r11_repeatability_and_ci
