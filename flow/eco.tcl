@@ -55,97 +55,127 @@ set eco_report $reports_dir/5_3_eco.rpt
 close [open $eco_report w]
 write_slack_summary "routed, extracted parasitics" $eco_report
 
-# CELLS BEFORE REPAIR
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-
-# REPAIR
-# Slew and capacitance first, then setup and hold over the extracted delays. The ECO route moves the wires of
-# neighbouring nets too: on R05's routing it took the worst setup path from +2.1 to -2.5 ps without touching a
-# cell on it, so setup is repaired to 10 ps and hold to 5 ps.
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# ECO ROUND
+# A round repairs over the extracted delays, legalizes only what it added or resized, routes those nets (an
+# incremental global route, then the detailed router, which keeps its own copy of the design and reroutes only
+# what changed), extracts again and reports. repair_design warns EST-0027 (no estimated parasitics). In R12 its
+# first round repaired nothing where the extraction put the worst slew at 302 ps, under the 304 ps that its 5%
+# margin aims at, which agrees with its reading the extracted parasitics.
 set eco_setup_margin 10
 set eco_hold_margin 5
-global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
+set route_seconds 0
 
-# Setup is repaired by Vt swap and sizing only. Rebuffering builds its trees from the global route, which no
-# longer matches the routed nets, and stopped the stage with RSZ-0074 in R10.
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-  -skip_pin_swap -skip_last_gasp
-repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp
-
-# LEGALIZATION
-# Cells that repair neither added nor resized are locked, so that only the new and resized ones move.
-set added {}
-set resized {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $masters_before $name] } {
-    lappend added $name
-  } elseif { [dict get $masters_before $name] ne [[$inst getMaster] getName] } {
-    lappend resized $name
-  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc eco_round { number repair_script } {
+  set label "round $number"
+  set block [ord::get_db_block]
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-global_route -end_incremental -congestion_report_file $reports_dir/5_3_congestion.rpt
 
-set out [open $eco_report a]
-puts $out "cells added [llength $added], resized [llength $resized]"
-foreach prefix {hold rebuffer split wire place} {
-  set count [llength [lsearch -all -glob $added ${prefix}*]]
-  if { $count > 0 } {
-    puts $out "  added $prefix*: $count"
-  }
-}
-puts $out ""
-close $out
+  # REPAIR
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  global_route -start_incremental
+  uplevel #0 $repair_script
 
-# ECO ROUTE
-set_routing_layers -signal M1-$top_signal_layer -clock $clock_layers
-set route_start [clock seconds]
-detailed_route -output_drc $reports_dir/5_3_route_drc.rpt -verbose 1
-set eco_violations [drt::detailed_route_num_drvs]
-puts "ECO route: $eco_violations violations after [expr {[clock seconds] - $route_start}] s"
-if { $eco_violations > 0 } {
-  utl::error FLW 541 "$eco_violations routing violations after the ECO route"
+  # LEGALIZATION
+  # Cells that repair neither added nor resized are locked, so that only the new and resized ones move.
+  set added {}
+  set resized {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $masters_before $name] } {
+      lappend added $name
+    } elseif { [dict get $masters_before $name] ne [[$inst getMaster] getName] } {
+      lappend resized $name
+    } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental -congestion_report_file $::reports_dir/5_3_congestion_$number.rpt
+
+  set out [open $::eco_report a]
+  puts $out "$label: cells added [llength $added], resized [llength $resized]"
+  foreach prefix {hold rebuffer split wire place} {
+    set count [llength [lsearch -all -glob $added ${prefix}*]]
+    if { $count > 0 } {
+      puts $out "  added $prefix*: $count"
+    }
+  }
+  close $out
+
+  # ROUTE
+  set_routing_layers -signal M1-$::top_signal_layer -clock $::clock_layers
+  set route_start [clock seconds]
+  detailed_route -output_drc $::reports_dir/5_3_route_drc_$number.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  set seconds [expr {[clock seconds] - $route_start}]
+  incr ::route_seconds $seconds
+  puts "ECO route, $label: $violations violations after $seconds s"
+  if { $violations > 0 } {
+    utl::error FLW 541 "$violations routing violations after the ECO route ($label)"
+  }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL" } {
+      puts "unrouted net [$net getName]"
+      incr unrouted
+    }
+  }
+  if { $unrouted > 0 } {
+    utl::error FLW 542 "$unrouted nets are not routed after the ECO ($label)"
+  }
+
+  # TIMING AFTER
+  read_extracted $::results_dir/5_3_eco.spef
+  write_slack_summary "after $label, extracted parasitics" $::eco_report
 }
 
-set unrouted 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  if { [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL" } {
-    puts "unrouted net [$net getName]"
-    incr unrouted
-  }
+# FIRST ROUND
+# Slew and capacitance first, then setup and hold over the extracted delays. The ECO route moves the wires of
+# neighbouring nets too: on R05's routing it took the worst setup path from +2.1 to -2.5 ps without touching a
+# cell on it, so setup is repaired to 10 ps and hold to 5 ps. Setup is repaired by Vt swap and sizing only.
+# Rebuffering builds its trees from the global route, which no longer matches the routed nets, and stopped the
+# stage with RSZ-0074 in R10.
+eco_round 1 {
+  repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -skip_pin_swap -skip_last_gasp
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp
 }
-if { $unrouted > 0 } {
-  utl::error FLW 542 "$unrouted nets are not routed after the ECO"
+
+# ELECTRICAL ROUNDS
+# The ECO route reroutes nets that the repair did not touch. In R12 it rerouted the scan-enable net net8487
+# (BUFx24, 109 SE loads): its wire capacitance stayed at 12.3 fF, but the slew at its far pins rose from 242 to
+# 343 ps at FF, over the 320 ps limit, on 30 pins. While slew or capacitance fails, up to two more rounds repair
+# them over the new extraction, then hold, which the new buffers may change.
+set round 2
+while { ([sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0) && $round <= 3 } {
+  eco_round $round {
+    repair_design -slew_margin 5 -cap_margin 5
+    repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp
+  }
+  incr round
 }
+
 check_antennas -report_file $reports_dir/5_3_antenna.rpt
-
-# TIMING AFTER
-read_extracted $results_dir/5_3_eco.spef
-write_slack_summary "after the ECO, extracted parasitics" $eco_report
 report_checks -corner slow -path_delay max -format full_clock_expanded -digits 1 >> $eco_report
 report_checks -corner fast -path_delay min -format full_clock_expanded -digits 1 >> $eco_report
 set out [open $eco_report a]
-puts $out "ECO route [expr {[clock seconds] - $route_start}] s, ECO in all [expr {[clock seconds] - $eco_start}] s"
+puts $out "ECO route $route_seconds s, ECO in all [expr {[clock seconds] - $eco_start}] s"
 close $out
-puts [exec head -20 $eco_report]
+puts [exec head -40 $eco_report]
 
 report_design_area
 write_db $results_dir/5_3_eco.odb
