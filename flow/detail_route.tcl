@@ -33,5 +33,3 @@ if { $unrouted > 0 } {
 report_design_area
 write_db $results_dir/5_2_detail_route.odb
 
-# ECO
-source [file join [file dirname [info script]] eco.tcl]

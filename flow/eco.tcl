@@ -1,8 +1,12 @@
-# Sourced by detail_route.tcl after the routed database is written, in the same session. The router keeps its own
-# copy of the design and marks the nets that repair changes, so the second detailed_route below reroutes only
-# those. A fresh session has no such record: its detailed_route routes every net again from the guides and counts
-# the wires already in the database against the new ones.
+# ECO on the routed database, in a session of its own. The routing session used to run it after detailed routing,
+# but its second detailed_route wrote every net back without the router's M2 patches: R12's routes lost all of
+# them, and 76,739 stacked V1-V2 vias were left with an M2 enclosure that fails the deck's V1.M2.EN.2. Here the
+# router reads the routed database, and only the wires of nets that the repair touched are destroyed and routed
+# again, from guides of an incremental global route.
+source [file join [file dirname [info script]] pnr_settings.tcl]
 source [file join [file dirname [info script]] timing_corners.tcl]
+read_db $results_dir/5_2_detail_route.odb
+file mkdir $reports_dir
 set eco_start [clock seconds]
 set block [ord::get_db_block]
 
@@ -100,10 +104,30 @@ proc eco_round { number repair_script } {
   }
   check_placement -verbose
   global_connect
+
+  # The wires of every signal net on an added or resized cell are destroyed, so that the router connects the
+  # new pins, and the global route gives those nets new guides.
+  set touched [dict create]
+  foreach name [concat $added $resized] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $touched {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
   global_route -end_incremental -congestion_report_file $::reports_dir/5_3_congestion_$number.rpt
 
   set out [open $::eco_report a]
-  puts $out "$label: cells added [llength $added], resized [llength $resized]"
+  puts $out "$label: cells added [llength $added], resized [llength $resized], nets rerouted [dict size $touched]\
+    (wires destroyed $destroyed)"
   foreach prefix {hold rebuffer split wire place} {
     set count [llength [lsearch -all -glob $added ${prefix}*]]
     if { $count > 0 } {
