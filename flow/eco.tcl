@@ -1,8 +1,10 @@
-# ECO on the routed database, in a session of its own. The routing session used to run it after detailed routing,
-# but its second detailed_route wrote every net back without the router's M2 patches: R12's routes lost all of
-# them, and 76,739 stacked V1-V2 vias were left with an M2 enclosure that fails the deck's V1.M2.EN.2. Here the
-# router reads the routed database, and only the wires of nets that the repair touched are destroyed and routed
-# again, from guides of an incremental global route.
+# ECO on the routed database, in a session of its own, with a full detailed route after the repair. Neither
+# incremental route served. In the routing session, the second detailed_route wrote every net back without the
+# router's M2 patches: R12's routes lost all of them, and 76,739 stacked V1-V2 vias kept only the vias' own M2,
+# which fails the deck's V1.M2.EN.2. In a fresh session, the router routed every net again from its guides over
+# the wires already there (826,456 violations at 30% of the first pass, R13's trial). So the repair runs here, an
+# incremental global route gives the changed nets new guides and keeps the others, every signal wire is
+# destroyed, and the router routes the block again from those guides, as stage 5_2 does.
 source [file join [file dirname [info script]] pnr_settings.tcl]
 source [file join [file dirname [info script]] timing_corners.tcl]
 read_db $results_dir/5_2_detail_route.odb
@@ -59,139 +61,97 @@ set eco_report $reports_dir/5_3_eco.rpt
 close [open $eco_report w]
 write_slack_summary "routed, extracted parasitics" $eco_report
 
-# ECO ROUND
-# A round repairs over the extracted delays, legalizes only what it added or resized, routes those nets (an
-# incremental global route, then the detailed router, which keeps its own copy of the design and reroutes only
-# what changed), extracts again and reports. repair_design warns EST-0027 (no estimated parasitics). In R12 its
-# first round repaired nothing where the extraction put the worst slew at 302 ps, under the 304 ps that its 5%
-# margin aims at, which agrees with its reading the extracted parasitics.
+# REPAIR
+# Slew and capacitance first, then setup and hold over the extracted delays. The full route moves wires that the
+# repair did not touch: R12's ECO route took a 109-load scan-enable net from 242 to 343 ps slew at FF, and R09's
+# took an untouched setup path from +2.1 to -2.5 ps. The margins are 10 ps for setup and hold and 10% for slew
+# and capacitance. Setup is repaired by Vt swap and sizing only: rebuffering builds its trees from the global
+# route, and stopped the stage with RSZ-0074 in R10. repair_design warns EST-0027 (no estimated parasitics); in
+# R12 it found nothing where the extraction put the worst slew at 302 ps, under the 304 ps that a 5% margin aims
+# at, which agrees with its reading the extracted parasitics.
 set eco_setup_margin 10
-set eco_hold_margin 5
-set route_seconds 0
+set eco_hold_margin 10
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_pin_swap -skip_last_gasp
+repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp
 
-proc eco_round { number repair_script } {
-  set label "round $number"
-  set block [ord::get_db_block]
-  set masters_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+# LEGALIZATION
+# Cells that repair neither added nor resized are locked, so that only the new and resized ones move.
+set added {}
+set resized {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters_before $name] } {
+    lappend added $name
+  } elseif { [dict get $masters_before $name] ne [[$inst getMaster] getName] } {
+    lappend resized $name
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $reports_dir/5_3_congestion.rpt
 
-  # REPAIR
-  set_routing_layers -signal $::signal_layers -clock $::clock_layers
-  global_route -start_incremental
-  uplevel #0 $repair_script
+set out [open $eco_report a]
+puts $out "cells added [llength $added], resized [llength $resized]"
+foreach prefix {hold rebuffer split wire place} {
+  set count [llength [lsearch -all -glob $added ${prefix}*]]
+  if { $count > 0 } {
+    puts $out "  added $prefix*: $count"
+  }
+}
+close $out
 
-  # LEGALIZATION
-  # Cells that repair neither added nor resized are locked, so that only the new and resized ones move.
-  set added {}
-  set resized {}
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $masters_before $name] } {
-      lappend added $name
-    } elseif { [dict get $masters_before $name] ne [[$inst getMaster] getName] } {
-      lappend resized $name
-    } elseif { [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+# ROUTE
+# Every signal wire is destroyed, and the guides stay.
+set destroyed 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+}
+puts "ECO: wires of $destroyed nets destroyed"
+set_routing_layers -signal M1-$top_signal_layer -clock $clock_layers
+set route_start [clock seconds]
+detailed_route -output_drc $reports_dir/5_3_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+set route_seconds [expr {[clock seconds] - $route_start}]
+puts "ECO route: $violations violations after $route_seconds s"
+if { $violations > 0 } {
+  utl::error FLW 541 "$violations routing violations after the ECO route"
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+    continue
   }
-  check_placement -verbose
-  global_connect
-
-  # The wires of every signal net on an added or resized cell are destroyed, so that the router connects the
-  # new pins, and the global route gives those nets new guides.
-  set touched [dict create]
-  foreach name [concat $added $resized] {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
-        dict set touched [$net getName] $net
-      }
-    }
+  if { [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL" } {
+    puts "unrouted net [$net getName]"
+    incr unrouted
   }
-  set destroyed 0
-  dict for {name net} $touched {
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  global_route -end_incremental -congestion_report_file $::reports_dir/5_3_congestion_$number.rpt
-
-  set out [open $::eco_report a]
-  puts $out "$label: cells added [llength $added], resized [llength $resized], nets rerouted [dict size $touched]\
-    (wires destroyed $destroyed)"
-  foreach prefix {hold rebuffer split wire place} {
-    set count [llength [lsearch -all -glob $added ${prefix}*]]
-    if { $count > 0 } {
-      puts $out "  added $prefix*: $count"
-    }
-  }
-  close $out
-
-  # ROUTE
-  set_routing_layers -signal M1-$::top_signal_layer -clock $::clock_layers
-  set route_start [clock seconds]
-  detailed_route -output_drc $::reports_dir/5_3_route_drc_$number.rpt -verbose 1
-  set violations [drt::detailed_route_num_drvs]
-  set seconds [expr {[clock seconds] - $route_start}]
-  incr ::route_seconds $seconds
-  puts "ECO route, $label: $violations violations after $seconds s"
-  if { $violations > 0 } {
-    utl::error FLW 541 "$violations routing violations after the ECO route ($label)"
-  }
-  set unrouted 0
-  foreach net [$block getNets] {
-    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
-      continue
-    }
-    if { [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL" } {
-      puts "unrouted net [$net getName]"
-      incr unrouted
-    }
-  }
-  if { $unrouted > 0 } {
-    utl::error FLW 542 "$unrouted nets are not routed after the ECO ($label)"
-  }
-
-  # TIMING AFTER
-  read_extracted $::results_dir/5_3_eco.spef
-  write_slack_summary "after $label, extracted parasitics" $::eco_report
+}
+if { $unrouted > 0 } {
+  utl::error FLW 542 "$unrouted nets are not routed after the ECO"
 }
 
-# FIRST ROUND
-# Slew and capacitance first, then setup and hold over the extracted delays. The ECO route moves the wires of
-# neighbouring nets too: on R05's routing it took the worst setup path from +2.1 to -2.5 ps without touching a
-# cell on it, so setup is repaired to 10 ps and hold to 5 ps. Setup is repaired by Vt swap and sizing only.
-# Rebuffering builds its trees from the global route, which no longer matches the routed nets, and stopped the
-# stage with RSZ-0074 in R10.
-eco_round 1 {
-  repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-    -skip_pin_swap -skip_last_gasp
-  repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp
-}
-
-# ELECTRICAL ROUNDS
-# The ECO route reroutes nets that the repair did not touch. In R12 it rerouted the scan-enable net net8487
-# (BUFx24, 109 SE loads): its wire capacitance stayed at 12.3 fF, but the slew at its far pins rose from 242 to
-# 343 ps at FF, over the 320 ps limit, on 30 pins. While slew or capacitance fails, up to two more rounds repair
-# them over the new extraction, then hold, which the new buffers may change.
-set round 2
-while { ([sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0) && $round <= 3 } {
-  eco_round $round {
-    repair_design -slew_margin 5 -cap_margin 5
-    repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp
-  }
-  incr round
-}
+# TIMING AFTER
+read_extracted $results_dir/5_3_eco.spef
+write_slack_summary "after the ECO, extracted parasitics" $eco_report
 
 check_antennas -report_file $reports_dir/5_3_antenna.rpt
 report_checks -corner slow -path_delay max -format full_clock_expanded -digits 1 >> $eco_report
