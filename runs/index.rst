@@ -156,3 +156,23 @@ Each row is one flow run. Timing is at SS with the func SDC. Area is the standar
      - not run
      - not run
      - r11_repeatability_and_ci
+   * - R12
+     - 5530c4c, sign-off at af17c8b (clean checkout)
+     - sign-off (full run), SIGNOFF FAIL
+     - +7.9 (sign-off, extracted)
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 25,988 judged
+     - 11,529
+     - r12_clean_build_signoff
+   * - R13
+     - dfd6075, 4282e70 (on R12's databases)
+     - trials of the ECO route, fill check and GDS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r13_eco_fill_gds_trials
