@@ -55,8 +55,15 @@ def split_extended_ends(text):
             out.append(token)
             index += 1
             continue
-        if layer is not None and token in ("RECT", "VIRTUAL"):
-            raise SystemExit(f"ERROR {token} in a route on {layer} is not handled")
+        if layer is not None and token == "RECT":
+            # A patch, relative to the last point, which it leaves where it is.
+            if index + 1 >= len(tokens) or not tokens[index + 1].startswith("(") or not run:
+                raise SystemExit(f"ERROR unread RECT on {layer}")
+            out.extend([token, tokens[index + 1]])
+            index += 2
+            continue
+        if layer is not None and token == "VIRTUAL":
+            raise SystemExit(f"ERROR VIRTUAL in a route on {layer} is not handled")
         if layer is not None and token.startswith("("):
             match = point_pattern.fullmatch(token)
             if not match:

@@ -149,6 +149,12 @@ if { $unrouted > 0 } {
   utl::error FLW 542 "$unrouted nets are not routed after the ECO"
 }
 
+# The database is written before the extraction below: extract_parasitics orders each net's wire into paths and
+# drops the router's patches (RECT in the DEF), which left R12 and R14's first ECO without a single one of the
+# 144,907 patches of the routed database, and 24,955 V1 enclosures failing V1.M2.EN.2.
+report_design_area
+write_db $results_dir/5_3_eco.odb
+
 # TIMING AFTER
 read_extracted $results_dir/5_3_eco.spef
 write_slack_summary "after the ECO, extracted parasitics" $eco_report
@@ -161,5 +167,3 @@ puts $out "ECO route $route_seconds s, ECO in all [expr {[clock seconds] - $eco_
 close $out
 puts [exec head -40 $eco_report]
 
-report_design_area
-write_db $results_dir/5_3_eco.odb
