@@ -1,18 +1,16 @@
 Integration of rdo_estimator
 ============================
 
-``rdo_estimator`` is a hard block of 267.30 x 135.00 um (LEF class BLOCK) that prices the transform candidates of one encode pipe, so the SoC places two of them, one per pipe. Each holds eight ``fakeram_256x64`` macros along its north edge and about 84,000 standard cells (83,509 after routing, run R07). Signals use M1 to M7. M8 and M9 carry only the block's power mesh, with the supply pins on M9. The coefficient and result streams leave on the south edge, where the transform block and the mode-decision block abut. Clocks, resets, AXI4-Lite and scan are on the west edge.
+``rdo_estimator`` is a hard block of 267.30 x 135.00 um (LEF class BLOCK) that prices the transform candidates of one encode pipe, so the SoC places two of them, one per pipe. Each holds eight ``fakeram_256x64`` macros along its north edge and about 87,000 standard cells (86,698 after routing, run R14). Signals use M1 to M7. M8 and M9 carry only the block's power mesh, with the supply pins on M9. The coefficient and result streams leave on the south edge, where the transform block and the mode-decision block abut. Clocks, resets, AXI4-Lite and scan are on the west edge.
 
 The behaviour at the ports is specified in *Interface of rdo_estimator*, and these notes add what the parent needs to place, clock, supply and time the block.
 
 Pin map
 -------
 
-Positions are pin centres in um from the lower-left corner of the die, with the block unrotated. They were read from the final database of the R06 build with ``scripts/pin_map.tcl``::
+Positions are pin centres in um from the lower-left corner of the die, with the block unrotated. They were read from the final database of run R14 with ``scripts/pin_map.tcl``, and are the same as in the R06 build::
 
    PIN_MAP_DB=build/flow/6_final.odb openroad -exit -no_init -threads 2 scripts/pin_map.tcl
-
-R07 rebuilt the floorplan, pin and power-grid stages from the same inputs, but its database was not read.
 
 South edge, M5, pins of 0.024 x 0.192 um at the die edge (y = 0.096), pitch 0.864 um (18 M5 tracks):
 
@@ -120,7 +118,7 @@ The budgets are measured from the mean clock arrival of the block's own tree. On
 
 The functional SDC of the flow computes each reference arrival with a helper of the sign-off command. The hand-off ``rdo_estimator.sdc`` has those values resolved to numbers from the final database at SS, so it reads alone.
 
-The timing models give 1.25 fF on each clock pin at SS (1.48 fF at FF), 15 fF on ``core_rst_n``, which reaches the reset copies beside both stream ports, and at most 4.9 fF on every other input (views of the R06 build).
+The timing models give 1.25 fF on each clock pin at SS (1.48 fF at FF), 5.7 fF on ``core_rst_n``, which reaches the reset copies beside both stream ports, and at most 5.1 fF on every other input (SS model of R14).
 
 Clocks and resets
 -----------------
@@ -139,36 +137,36 @@ Clock arrival at the sinks, extracted parasitics:
      - run
    * - ``core_clk`` insertion, mean over the registers, and skew
      - SS
-     - 408 ps, 77 ps
-     - R07
+     - 402.5 ps, 77.0 ps
+     - R14
    * - ``cfg_clk`` insertion, mean, and skew
      - SS
-     - 404 ps, 17 ps
-     - R07
+     - 403.5 ps, 16.5 ps
+     - R14
    * - ``core_clk`` insertion, mean, and skew
      - FF
-     - 251.0 ps, 46.9 ps
-     - R06
+     - 247.5 ps, 46.9 ps
+     - R14
    * - ``cfg_clk`` insertion, mean, and skew
      - FF
-     - 238.8 ps, 10.7 ps
-     - R06
+     - 238.3 ps, 10.7 ps
+     - R14
    * - SRAM clocks against the mean of the registers
      - SS
-     - +25.3 ps
-     - R06
+     - +25.9 ps
+     - R14
    * - port registers against the mean (window 47 ps)
      - TT
-     - 26.8 ps
-     - R07
+     - 29.2 ps
+     - R14
    * - worst clock-pin slew (limit 60 ps at TT)
      - TT
-     - 35 ps
-     - R07
-   * - worst clock-pin slew
-     - SS
-     - 47.5 ps
-     - R07
+     - 35.5 ps
+     - R14
+   * - worst clock-pin slew (own script, either corner), registers and SRAMs
+     - SS, FF
+     - 45.0 ps, 47.5 ps
+     - R14
 
 Both resets are synchronous and active low, and each is registered once at its pin, with no synchronizer. The parent must drive ``core_rst_n`` from a ``core_clk`` register and ``cfg_rst_n`` from a ``cfg_clk`` register, within the budgets above, with the clock running. As *Interface of rdo_estimator* (section Resets) specifies, the logic behind a pin is in reset in every cycle that follows an edge at which the pin was sampled low, and every handshake output of its ports is low in those cycles. In the first cycle after the pin is sampled high again, the ports accept transfers. The testbench holds both resets for eight core cycles and releases them together.
 
@@ -228,22 +226,19 @@ Sign-off figures of the block alone, with ideal supplies at each of its M9 pin s
      - value
      - run
    * - power, workload run on the final netlist, TT
-     - 85.2 mW
-     - R07
+     - 85.3 mW
+     - R14
    * - of which the SRAMs (5 mW each included)
      - 64.3 mW
-     - R06
+     - R14
    * - of which the clock network
      - 7.0 mW
-     - R06
-   * - static drop, VDD
+     - R14
+   * - static drop, worst rail
      - 0.87% (6.1 mV)
-     - R07
-   * - static drop, VSS
-     - 0.81%
-     - R07
+     - R14
 
-Power and drop both rest on the SRAM's Liberty, which has typical values only, and on 5 mW added for each SRAM, so they are estimates. The specification limits the static drop to 3% per rail, and the drops of the parent grid and of the block add at the block's cells. With the block's own share, the parent may drop at most 2.13% of VDD (14.9 mV at 0.7 V) and 2.19% on VSS (15.3 mV) at the block's M9 pins. These shares should be checked again when the SRAM has real power views.
+Power and drop both rest on the SRAM's Liberty, which has typical values only, and on 5 mW added for each SRAM, so they are estimates. The specification limits the static drop to 3% per rail, and the drops of the parent grid and of the block add at the block's cells. With the block's own share, the parent may drop at most 2.13% (about 14.9 mV at 0.7 V) on either rail at the block's M9 pins. These shares should be checked again when the SRAM has real power views.
 
 Test
 ----
@@ -267,11 +262,11 @@ The eight scan chains are stitched after placement, and no chain mixes clocks. C
      - ``cfg_clk``
      - 814
 
-The lengths are those of the stitching stage's chain report and of R07. Each flop takes its scan input from the inverted output (QN) of the one before, so chain 6, with an odd length, returns its pattern inverted, and the others return it unchanged.
+The lengths are those of the stitching stage's chain report and of R14. Each flop takes its scan input from the inverted output (QN) of the one before, so chain 6, with an odd length, returns its pattern inverted, and the others return it unchanged.
 
 In shift mode ``scan_en`` is high and both clocks run at 10 ns (100 MHz) and in phase. ``scan_en`` opens every clock gate, selects the scan inputs and holds the SRAM chip enables off. A full load or unload takes 1,476 cycles (14.8 us). The shift SDC budgets every port at 5,000 ps, each scan port against the clock of its chain, with 10 fF on every output. In functional mode ``scan_en`` must be held low. After shift, both resets must be applied before functional traffic.
 
-Our own shift simulation on the final netlist passed 256 random bits through every chain (R07). No capture patterns or fault coverage exist for the block.
+Our own shift simulation on the final netlist passed 256 random bits through every chain (R14). No capture patterns or fault coverage exist for the block.
 
 Views and timing model
 ----------------------
@@ -297,15 +292,15 @@ Views and timing model
    * - ``rdo_estimator.spef``
      - parasitics of the final database, one RC corner for both timing corners
    * - ``rdo_estimator.sdc``
-     - the functional SDC as sign-off reads it, driving cells included
+     - the functional SDC with every value resolved, driving cells included, read without any other file
    * - ``rdo_estimator.gds``
-     - layout, with the SRAMs as empty black boxes
+     - layout, with the SRAMs as empty black boxes; the fill is plain filler, without decap cells
 
 Each Liberty model is written in an OpenROAD session with only its corner loaded, from the SPEF and the hand-off SDC without ``set_driving_cell``. With both corners loaded, the fast model took the slow clock-to-output and hid hold misses, and with driving cells the BUFx2 was counted into every arc from an input. ``scan_in`` and ``scan_out`` of each chain are related to that chain's clock, and ``scan_en`` is left free with arcs to both clocks, so that the parent can time it in shift mode. The port arcs include the clock insertion of the built tree, so the parent times the models with its clocks at the block's pins. There is no TT model. ``make views-check`` reads every view back, and the notes beside the committed views (``views/README.md``) give the checks and their figures.
 
-The SRAM has a typical-only timing view, which both models use with a 10% derate. Every arc through an SRAM, the SRAM input hold, and the power and drop figures rest on that view and are estimates. The SRAMs stay abstract in the GDS, under their LEF pins, so the parent's layout and LVS must treat them as black boxes in the same way. The block's own LVS passed on that basis, tracing metal and vias to the cell pins, because the kit has no LVS deck (R07).
+The SRAM has a typical-only timing view, which both models use with a 10% derate. Every arc through an SRAM, the SRAM input hold, and the power and drop figures rest on that view and are estimates. The SRAMs stay abstract in the GDS, under their LEF pins, so the parent's layout and LVS must treat them as black boxes in the same way. The block's own LVS passed on that basis, tracing metal and vias to the cell pins, because the kit has no LVS deck (R14).
 
-The views now in the build folder were written by the R06 build.
+The views of this release were written from the final database of run R14, and ``views/`` holds its LEF and Liberty models.
 
 C model
 -------
@@ -315,9 +310,9 @@ The C model under ``model/`` (C99, gcc) is the bit-exact reference for every res
 Open items
 ----------
 
-State at run R07: **not signed off**. The sign-off verdict is SIGNOFF OPEN. Setup is met in both modes at every corner and every other check passed, but two misses stand on the pending list:
+State at run R14: **signed off**. The sign-off verdict is SIGNOFF PASS with an empty pending list: setup +4.7 ps at SS, hold +3.6 ps at FF, no slew or capacitance miss, DRC and LVS clean. What remains open for the parent:
 
-- Hold misses by 18.2 ps at FF in functional mode (80 endpoints) and by 29.9 ps in shift (83 endpoints). The worst path runs from ``scan_in[0]`` to the first flop of chain 0, and the others end on scan inputs near the scan pins and on the write-data pins of SRAM bank 0.
-- 22 pins exceed the 0.32 ns Liberty slew limit at FF and 1 at SS, the worst at 0.334 ns.
-
-The flow has no repair on the routed database yet. That repair will change the netlist, the parasitics and the timing models, so the parent must take the views of the run that signs the block off. The comparison of the final netlist with the RTL leaves 666 of 32,722 points to random cycles instead of a proof. Power and drop stay estimates until the SRAM has views beyond typical. Nothing has been analysed at the parent level: grid, clock alignment and hold at the pins.
+- The fill has no decap cells, and the block's dynamic supply noise has not been analysed. The parent should not count on decoupling inside the block.
+- The comparison of the final netlist with the RTL leaves 668 of 32,722 points to random cycles instead of a proof.
+- Power, drop and every arc through an SRAM stay estimates until the SRAM has views beyond typical.
+- Nothing has been analysed at the parent level: grid, clock alignment and hold at the pins. The sign-off command's notes *closing: tool traps between a stock flow and sign-off* (section asap7, at 20,000 cells and more) report hold 4 to 6 ps worse in flat timing than in a block alone; this block's worst hold slack at FF is +3.6 ps.

@@ -224,18 +224,18 @@ Timing budgets
    * - cfg register through slot select to a lane parameter register
      - 941 ps (a ``cfg_clk`` launch is seen by a ``core_clk`` capture one core period later)
 
-Port registers must clock within the sign-off window of 5% of the period around the mean clock arrival (47 ps for ``core_clk``), and the port budgets refer to that mean arrival, so they follow the built tree. Sign-off measured 26.8 ps at TT (run R07). The SRAM inputs need 50 ps of hold at every corner. The SRAM clock pins are taken off the tree builder's macro tree. Each is hung, through a BUFx12 of its own and a repeater every 20 um, on the register-tree leaf nearest to it, and its buffer is then moved up the branch to an earlier net while the SRAM's input hold is short of 10 ps and its input setup keeps 30 ps, because a later SRAM clock makes its input hold worse. On the final database the SRAM clocks arrive on average 25.3 ps after the registers at SS (run R06). An early SRAM clock costs the write and address paths some setup and gives the read path, which has about 600 ps to spare, more. Where no tap meets both the input hold and setup of a bank (banks 0 and 1 in run R03), hold buffers fix its write data. Every figure that rests on the macro's typical-only timing view is an estimate.
+Port registers must clock within the sign-off window of 5% of the period around the mean clock arrival (47 ps for ``core_clk``), and the port budgets refer to that mean arrival, so they follow the built tree. Sign-off measured 29.2 ps at TT (run R14). The SRAM inputs need 50 ps of hold at every corner. The SRAM clock pins are taken off the tree builder's macro tree. Each is hung, through a BUFx12 of its own and a repeater every 20 um, on the register-tree leaf nearest to it, and its buffer is then moved up the branch to an earlier net while the SRAM's input hold is short of 10 ps and its input setup keeps 30 ps, because a later SRAM clock makes its input hold worse. On the final database the SRAM clocks arrive on average 25.9 ps after the registers at SS (run R14). An early SRAM clock costs the write and address paths some setup and gives the read path, which has about 600 ps to spare, more. Where no tap meets both the input hold and setup of a bank (banks 0 and 1 in run R03), hold buffers fix its write data. Every figure that rests on the macro's typical-only timing view is an estimate.
 
 Power
 -----
 
 We expected 30 to 50 mW of logic at the typical corner plus 5 mW for each SRAM in the drop analysis. The static drop must stay within 3% on each rail, fed from the M9 supply pins. The SRAMs put at least 40 mW into the north band, so the mesh over them must be dense there.
 
-Sign-off measured 85.2 mW at TT on the workload run (run R07). Run R06, with the same total, put 64.3 mW in the SRAMs (their Liberty power and the 5 mW added for each), which leaves about 21 mW for the logic and its 7.0 mW clock network, below the expectation. The static drop is 0.87% on VDD (6.1 mV) and 0.81% on VSS, against 3% (run R07). Both figures rest on the SRAM's typical-only view and are estimates.
+Sign-off measured 85.3 mW at TT on the workload run (run R14), 64.3 mW of it in the SRAMs (their Liberty power and the 5 mW added for each), which leaves about 21 mW for the logic and its 7.0 mW clock network, below the expectation. The static drop is 0.87% (6.1 mV) on the worse rail, against 3% (run R14). Both figures rest on the SRAM's typical-only view and are estimates.
 
 Sizing
 ------
 
 The first synthesis counts the cells by unit. ``LANES`` is then set within 6 to 12 to come nearest 50,000 placed cells, keeping 8 where two counts lie about equally near. Below 8 the read side takes longer than 128 cycles per 32x32 candidate. Above 8 the ingest still bounds the steady rate. If the count at 8 is far from 50,000, the planned size is corrected, never padded or cut.
 
-The first synthesis gave 76,494 cells at 8 lanes, of which the lanes are about 56% (run R01). Six lanes would still be about 66,000 cells and would need 171 cycles per 32x32 candidate, so ``LANES`` stays at 8 and the planned size is corrected to the measured one: about 76,000 synthesized and 82,000 placed cells. The clean build of run R07 gave 76,117 synthesized cells and 83,509 after routing, taps and fill excluded.
+The first synthesis gave 76,494 cells at 8 lanes, of which the lanes are about 56% (run R01). Six lanes would still be about 66,000 cells and would need 171 cycles per 32x32 candidate, so ``LANES`` stays at 8 and the planned size is corrected to the measured one: about 76,000 synthesized and 82,000 placed cells. The release build of run R14 gave 76,117 synthesized cells and 86,698 after routing, taps and fill excluded.

@@ -109,24 +109,24 @@ Results
      - run
    * - bench runs on the RTL
      - 11 of 11 pass
-     - R07
+     - R14
    * - ``FIGURE candidate_cycles`` (limit 128)
      - 128
-     - R07
+     - R14
    * - ``FIGURE result_latency`` (limit 20)
      - 17
-     - R07
+     - R14
    * - coverage
      - 99.7% lines, 99.5% branches
-     - R07
+     - R14
    * - mutants
      - pass, none survived
-     - R07
+     - R14
    * - gate-level runs
      - pass
-     - R07
+     - R14
    * - four-state check, shift simulation and its fault
      - pass
-     - R07
+     - R14
 
 Equivalence of the final netlist with the synthesized one and with the RTL is judged under sign-off and is not part of this plan.

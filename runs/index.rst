@@ -176,3 +176,23 @@ Each row is one flow run. Timing is at SS with the func SDC. Area is the standar
      - not run
      - not run
      - r13_eco_fill_gds_trials
+   * - R14a
+     - 4282e70, sign-off at af56ec4 (clean checkout, staged)
+     - ECO with a full route; sign-off stopped at its DRC failure
+     - +4.7 (ECO, extracted)
+     - 0
+     - +3.6 (FF, ECO)
+     - 0
+     - 24,955 V1.M2.EN.2 and more
+     - not measured
+     - r14_release_signoff
+   * - R14
+     - 3b7c9d5, sign-off at 3b7c9d5 (clean checkout, staged)
+     - sign-off (full run), SIGNOFF PASS
+     - +4.7 (sign-off, extracted)
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0 judged
+     - 11,733
+     - r14_release_signoff
