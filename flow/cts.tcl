@@ -316,86 +316,6 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
 }
 
-# PORT REGISTERS
-# Registers on port paths must clock within 5% of the period (at least 30 ps) of their clock's mean arrival.
-# One outside 60% of that window is moved to the net of its own branch, below the same clock gate, whose
-# arrival is nearest the mean. The SRAM clock wires are not candidates.
-proc branch_nets { net } {
-  while { 1 } {
-    set driver [driver_output $net]
-    if { $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-      break
-    }
-    set parent [[[$driver getInst] findITerm A] getNet]
-    if { [llength [$parent getBTerms]] > 0 } {
-      break
-    }
-    set net $parent
-  }
-  set nets {}
-  set pending [list $net]
-  while { [llength $pending] > 0 } {
-    set pending [lassign $pending current]
-    lappend nets $current
-    foreach iterm [$current getITerms] {
-      set inst [$iterm getInst]
-      if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
-        lappend pending [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $nets
-}
-
-set port_names [port_registers]
-set moved_registers 0
-foreach clock {core_clk cfg_clk} {
-  set window [expr {max(0.05 * [get_property [get_clocks $clock] period], 30.0)}]
-  set limit [expr {0.6 * $window}]
-  set mean [dict create]
-  foreach corner {slow fast} {
-    dict set mean $corner [mean_latency [dict get $register_pins $clock] $corner]
-  }
-  foreach pin [dict get $register_pins $clock] {
-    set name [regsub {/CLK$} [get_full_name $pin] ""]
-    set odb_name [string map {[ \\[ ] \\]} $name]
-    if { ![dict exists $port_names $odb_name] } {
-      continue
-    }
-    set offset 0.0
-    foreach corner {slow fast} {
-      set offset [expr {max($offset, abs([latency $pin $corner] - [dict get $mean $corner]))}]
-    }
-    if { $offset <= $limit } {
-      continue
-    }
-    set clock_term [[$block findInst $odb_name] findITerm CLK]
-    set best [$clock_term getNet]
-    set best_offset $offset
-    foreach net [branch_nets [$clock_term getNet]] {
-      if { [string match sram_clock_* [$net getName]] } {
-        continue
-      }
-      set net_offset 0.0
-      foreach corner {slow fast} {
-        set net_offset [expr {max($net_offset, abs([net_latency $net $corner] - [dict get $mean $corner]))}]
-      }
-      if { $net_offset < $best_offset } {
-        set best $net
-        set best_offset $net_offset
-      }
-    }
-    puts [format "port register %s: %.1f ps off the mean, %.1f ps on %s" $name $offset $best_offset [$best getName]]
-    if { $best ne [$clock_term getNet] } {
-      $clock_term disconnect
-      $clock_term connect $best
-      incr moved_registers
-    }
-  }
-}
-puts "$moved_registers port registers moved to another clock net"
-estimate_parasitics -placement
-
 # LONG LEAVES
 # A leaf net that reaches a few registers far from its buffer gives them a slow clock edge (107 ps at SS on the
 # result registers of the accumulator clock), and sign-off allows 60 ps at typical. Those registers get a buffer
@@ -425,6 +345,8 @@ foreach net $slow_leaves {
   if { [llength [$parent getBTerms]] > 0 } {
     continue
   }
+  set parent_driver [driver_output $parent]
+  set below_gate [expr {$parent_driver eq "" || ![string match BUF* [[[$parent_driver getInst] getMaster] getName]]}]
   lassign [pin_point $driver] driver_x driver_y
   set far {}
   foreach iterm [$net getITerms] {
@@ -475,12 +397,122 @@ foreach net $slow_leaves {
       $iterm disconnect
       $iterm connect $leaf
     }
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    # Below a clock gate the buffer stands beside the leaf buffer and drives the long wire itself. The gate is
+    # a weak driver, and long wires on its output put a whole gated branch 150 ps after the mean.
+    if { $below_gate } {
+      $buffer setLocation $driver_x $driver_y
+    } else {
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    }
     $buffer setPlacementStatus PLACED
-    puts "[$net getName]: [llength $group] far registers moved to [$leaf getName]"
+    puts "[$net getName]: [llength $group] far registers moved to [$leaf getName][expr {$below_gate ? ", below a clock gate" : ""}]"
   }
 }
 puts "$split_count buffers added on split leaf nets"
+estimate_parasitics -placement
+
+# PORT REGISTERS
+# Registers on port paths must clock within 5% of the period (at least 30 ps) of their clock's mean arrival.
+# One outside 60% of that window is moved to the net of its own branch, below the same clock gate, whose
+# arrival is nearest the mean. Only leaf nets, which already clock registers, with a pin within 20 um are
+# candidates: on a trunk net a register saw 144 ps of slew. The SRAM clock wires are not candidates. This comes
+# after the long leaves are split, which move registers too.
+set port_register_reach 20.0            ;# um from the register's clock pin to the nearest pin of the net
+proc net_distance { net point } {
+  lassign $point x y
+  set nearest 1e18
+  foreach iterm [$net getITerms] {
+    lassign [pin_point $iterm] pin_x pin_y
+    set nearest [expr {min($nearest, abs($pin_x - $x) + abs($pin_y - $y))}]
+  }
+  return $nearest
+}
+
+proc clocks_registers { net } {
+  foreach iterm [$net getITerms] {
+    if { [string match SDFH* [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc branch_nets { net } {
+  while { 1 } {
+    set driver [driver_output $net]
+    if { $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if { [llength [$parent getBTerms]] > 0 } {
+      break
+    }
+    set net $parent
+  }
+  set nets {}
+  set pending [list $net]
+  while { [llength $pending] > 0 } {
+    set pending [lassign $pending current]
+    lappend nets $current
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+set port_names [port_registers]
+set moved_registers 0
+foreach clock {core_clk cfg_clk} {
+  set window [expr {max(0.05 * [get_property [get_clocks $clock] period], 30.0)}]
+  set limit [expr {0.6 * $window}]
+  set mean [dict create]
+  foreach corner {slow fast} {
+    dict set mean $corner [mean_latency [dict get $register_pins $clock] $corner]
+  }
+  foreach pin [dict get $register_pins $clock] {
+    set name [regsub {/CLK$} [get_full_name $pin] ""]
+    set odb_name [string map {[ \\[ ] \\]} $name]
+    if { ![dict exists $port_names $odb_name] } {
+      continue
+    }
+    set offset 0.0
+    foreach corner {slow fast} {
+      set offset [expr {max($offset, abs([latency $pin $corner] - [dict get $mean $corner]))}]
+    }
+    if { $offset <= $limit } {
+      continue
+    }
+    set clock_term [[$block findInst $odb_name] findITerm CLK]
+    set clock_point [pin_point $clock_term]
+    set best [$clock_term getNet]
+    set best_offset $offset
+    foreach net [branch_nets [$clock_term getNet]] {
+      if { [string match sram_clock_* [$net getName]] || ![clocks_registers $net]
+           || [net_distance $net $clock_point] > [ord::microns_to_dbu $port_register_reach] } {
+        continue
+      }
+      set net_offset 0.0
+      foreach corner {slow fast} {
+        set net_offset [expr {max($net_offset, abs([net_latency $net $corner] - [dict get $mean $corner]))}]
+      }
+      if { $net_offset < $best_offset } {
+        set best $net
+        set best_offset $net_offset
+      }
+    }
+    puts [format "port register %s: %.1f ps off the mean, %.1f ps on %s" $name $offset $best_offset [$best getName]]
+    if { $best ne [$clock_term getNet] } {
+      $clock_term disconnect
+      $clock_term connect $best
+      incr moved_registers
+    }
+  }
+}
+puts "$moved_registers port registers moved to another clock net"
 estimate_parasitics -placement
 
 # LEGALIZATION
@@ -498,6 +530,24 @@ foreach corner {slow fast} {
   puts [format "%s: core_clk crossing registers %.1f ps, all %.1f ps, cfg_clk registers %.1f ps" $corner \
     [mean_latency $crossing_core $corner] [mean_latency [dict get $register_pins core_clk] $corner] \
     [mean_latency [dict get $register_pins cfg_clk] $corner]]
+}
+foreach clock {core_clk cfg_clk} {
+  foreach corner {slow fast} {
+    set mean [mean_latency [dict get $register_pins $clock] $corner]
+    set worst 0.0
+    set worst_name ""
+    foreach pin [dict get $register_pins $clock] {
+      set name [regsub {/CLK$} [get_full_name $pin] ""]
+      if { [dict exists $port_names [string map {[ \\[ ] \\]} $name]] } {
+        set offset [expr {[latency $pin $corner] - $mean}]
+        if { abs($offset) > abs($worst) } {
+          set worst $offset
+          set worst_name $name
+        }
+      }
+    }
+    puts [format "%s %s: port registers within %+.1f ps of the mean (%s)" $clock $corner $worst $worst_name]
+  }
 }
 report_worst_slack -max
 report_worst_slack -min
