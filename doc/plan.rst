@@ -263,7 +263,7 @@ Timing budgets
    * - cfg register through slot select to a lane parameter register
      - 941 ps (a ``cfg_clk`` launch is seen by a ``core_clk`` capture one core period later)
 
-Port registers must clock within the sign-off window of 5% of the period around the mean clock arrival (47 ps for ``core_clk``), and the port budgets refer to that mean arrival, so they follow the built tree. Sign-off measured 29.2 ps at TT (run R14). The SRAM inputs need 50 ps of hold at every corner. The SRAM clock pins are taken off the tree builder's macro tree. Each is hung, through a BUFx12 of its own and a repeater every 20 um, on the register-tree leaf nearest to it, and its buffer is then moved up the branch to an earlier net while the SRAM's input hold is short of 10 ps and its input setup keeps 30 ps, because a later SRAM clock makes its input hold worse. On the final database the SRAM clocks arrive on average 25.9 ps after the registers at SS (run R14). An early SRAM clock costs the write and address paths some setup and gives the read path, which has about 600 ps to spare, more. Where no tap meets both the input hold and setup of a bank (banks 0 and 1 in run R03), hold buffers fix its write data. Every figure that rests on the macro's typical-only timing view is an estimate.
+Port registers must clock within the sign-off window of 5% of the period around the mean clock arrival (47 ps for ``core_clk``), and the port budgets refer to that mean arrival, so they follow the built tree. Sign-off measured 29.2 ps at TT (run R14). The tree stage first splits long leaf nets, giving their far registers a buffer of their own, and then moves each port register outside 60% of the window to the leaf net of its own branch, within 20 um, whose arrival is nearest the mean. A split below a clock gate puts its buffer beside the leaf buffer, because the gate is a weak driver. In run R18 a split buffer placed out at its registers loaded a queue entry's ``ICGx1`` with a long wire, and the entry's flops, one of them the end of scan chain 0, clocked 77.6 ps after the mean at SS. The SRAM inputs need 50 ps of hold at every corner. The SRAM clock pins are taken off the tree builder's macro tree. Each is hung, through a BUFx12 of its own and a repeater every 20 um, on the register-tree leaf nearest to it, and its buffer is then moved up the branch to an earlier net while the SRAM's input hold is short of 10 ps and its input setup keeps 30 ps, because a later SRAM clock makes its input hold worse. On the final database the SRAM clocks arrive on average 25.9 ps after the registers at SS (run R14). An early SRAM clock costs the write and address paths some setup and gives the read path, which has about 600 ps to spare, more. Where no tap meets both the input hold and setup of a bank (banks 0 and 1 in run R03), hold buffers fix its write data. Every figure that rests on the macro's typical-only timing view is an estimate.
 
 Power
 -----
