@@ -118,7 +118,7 @@ The budgets are measured from the mean clock arrival of the block's own tree. On
 
 The functional SDC of the flow computes each reference arrival with a helper of the sign-off command. The hand-off ``rdo_estimator.sdc`` has those values resolved to numbers from the final database at SS, so it reads alone.
 
-The timing models give 1.26 fF on each clock pin at SS (1.49 fF at FF), 5.6 fF on ``core_rst_n``, which reaches the reset copies beside both stream ports, and at most 5.4 fF on every other input (SS model of R18).
+The timing models give 1.26 fF on each clock pin at SS (1.49 fF at FF), 5.3 fF on ``core_rst_n``, which reaches the reset copies beside both stream ports, and at most 5.4 fF on every other input (SS model of R20).
 
 Clocks and resets
 -----------------
@@ -137,36 +137,36 @@ Clock arrival at the sinks, extracted parasitics:
      - run
    * - ``core_clk`` insertion, mean over the registers, and skew
      - SS
-     - 396.0 ps, 157.4 ps
-     - R18
+     - 399.1 ps, 92.1 ps
+     - R20
    * - ``cfg_clk`` insertion, mean, and skew
      - SS
-     - 396.9 ps, 68.0 ps
-     - R18
+     - 397.9 ps, 67.5 ps
+     - R20
    * - ``core_clk`` insertion, mean, and skew
      - FF
-     - 241.5 ps, 79.2 ps
-     - R18
+     - 245.2 ps, 58.4 ps
+     - R20
    * - ``cfg_clk`` insertion, mean, and skew
      - FF
-     - 233.6 ps, 58.1 ps
-     - R18
+     - 234.2 ps, 54.7 ps
+     - R20
    * - SRAM clocks against the mean of the registers
      - SS
-     - +37.0 ps
-     - R18
+     - +39.7 ps
+     - R20
    * - port registers against the mean (window 47 ps)
      - TT, SS
-     - 48.6 ps, 77.6 ps (one register, over the window)
-     - R18
+     - 24.3 ps, 33.1 ps
+     - R20
    * - worst clock-pin slew (limit 60 ps at TT)
      - TT
      - 41.4 ps
-     - R18
+     - R20
    * - worst clock-pin slew (own script, either corner), registers and SRAMs
      - SS, FF
      - 45.3 ps, 48.7 ps
-     - R18
+     - R20
 
 Both resets are synchronous and active low, and each is registered once at its pin, with no synchronizer. The parent must drive ``core_rst_n`` from a ``core_clk`` register and ``cfg_rst_n`` from a ``cfg_clk`` register, within the budgets above, with the clock running. As *Interface of rdo_estimator* (section Resets) specifies, the logic behind a pin is in reset in every cycle that follows an edge at which the pin was sampled low, and every handshake output of its ports is low in those cycles. In the first cycle after the pin is sampled high again, the ports accept transfers. The testbench holds both resets for eight core cycles and releases them together.
 
@@ -227,16 +227,16 @@ Sign-off figures of the block alone, with ideal supplies at each of its M9 pin s
      - run
    * - power, workload run on the final netlist, TT
      - 86.0 mW
-     - R18
+     - R20
    * - of which the SRAMs (5 mW each included)
      - 64.3 mW
-     - R18
+     - R20
    * - of which the clock network
      - 7.5 mW
-     - R18
+     - R20
    * - static drop, worst rail
      - 0.87% (6.1 mV)
-     - R18
+     - R20
 
 Power and drop both rest on the SRAM's Liberty, which has typical values only, and on 5 mW added for each SRAM, so they are estimates. The specification limits the static drop to 3% per rail, and the drops of the parent grid and of the block add at the block's cells. With the block's own share, the parent may drop at most 2.13% (about 14.9 mV at 0.7 V) on either rail at the block's M9 pins. These shares should be checked again when the SRAM has real power views.
 
@@ -269,14 +269,14 @@ The lengths are those of the stitching stage's chain report of release 1.1, and 
 
 In shift mode ``scan_en`` is high and both clocks run at 10 ns (100 MHz) and in phase. ``scan_en`` opens every clock gate, selects the scan inputs and holds the SRAM chip enables off. A full load or unload takes 1,496 cycles (15.0 us). The shift SDC budgets every port at 5,000 ps, each scan port against the clock of its chain, with 10 fF on every output. In functional mode ``scan_en`` must be held low. After shift, both resets must be applied before functional traffic.
 
-Our own shift simulation on the final netlist passed 256 random bits through every chain (R18). No capture patterns or fault coverage exist for the block.
+Our own shift simulation on the final netlist passed 256 random bits through every chain (R20). No capture patterns or fault coverage exist for the block.
 
 Spare cells and decaps
 ----------------------
 
 The base layers hold 58 groups of spare cells for metal-only changes, on a grid of 24.1 x 22.1 um over the core (design plan, section Spare cells). Each group has two each of ``INVx2``, ``BUFx2``, ``NAND2x1`` and ``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and ``AO22x1``, the hold buffers ``HB2xp67`` and ``HB4xp67``, two scan flops on ``core_clk``, one on ``cfg_clk``, and five ``TIELOx1`` that tie every spare input. Instance names give the group and the cell (``spare_g23_aoi_0``). ``make check-spares`` prints each group's centre and cells from the final database.
 
-A change that uses a spare must clear its ``dont_touch`` first, move the input from the tie to the new net and give the output its net. A spare flop is already in its clock's tree and in a scan chain: its D comes off the tie, while CLK, SE and SI stay as they are, so it stays in full scan and the chain lengths above do not change. Its QN already drives the next flop's SI and may drive new logic as well. A hold buffer spare can lengthen a short path after the change. No spare sits on a port path, so the timing models do not depend on them.
+A change that uses a spare must clear its ``dont_touch`` first, move the input from the tie to the new net and give the output its net. A spare flop is already in its clock's tree and in a scan chain: its D comes off the tie, while CLK, SE and SI stay as they are, so it stays in full scan and the chain lengths above do not change. Its QN already drives the next flop's SI and may drive new logic as well. A hold buffer spare can lengthen a short path after the change. Two spare flops sit on scan port paths: ``spare_g00_flop_cfg_clk_0`` heads chain 6 behind ``scan_in[6]``, and ``spare_g51_flop_cfg_clk_0`` ends chain 7 and drives ``scan_out[7]``. A change that uses either of them must keep those paths within the scan port budgets. No other spare sits on a port path.
 
 Decap cells fill about three quarters of the free sites between the logic. They hold the block's own supply noise and are not counted on to decouple anything outside. ``make decap-droop`` gives the figures by region.
 
@@ -312,7 +312,7 @@ Each Liberty model is written in an OpenROAD session with only its corner loaded
 
 The SRAM has a typical-only timing view, which both models use with a 10% derate. Every arc through an SRAM, the SRAM input hold, and the power and drop figures rest on that view and are estimates. The SRAMs stay abstract in the GDS, under their LEF pins, so the parent's layout and LVS must treat them as black boxes in the same way. The block's own LVS passed on that basis, tracing metal and vias to the cell pins, because the kit has no LVS deck (R14, R18).
 
-The views of this release were written from the final database of run R18, and ``views/`` holds its LEF and Liberty models. The LEF is the same as release 1.0's. The Liberty models changed with the layout, as their arcs include the new clock trees and port paths, and they keep the same pins and arcs.
+The views of this release were written from the final database of run R20, and ``views/`` holds its LEF and Liberty models. The LEF is the same as release 1.0's. The Liberty models changed with the layout, as their arcs include the new clock trees and port paths, and they keep the same pins and arcs.
 
 C model
 -------
@@ -322,10 +322,10 @@ The C model under ``model/`` (C99, gcc) is the bit-exact reference for every res
 Open items
 ----------
 
-State at run R18: **not signed off**. Sign-off failed on one item, the port-register window of ``core_clk``: ``u_result_queue.g_entry[1].word[107]_reg``, which drives ``scan_out[0]``, clocks 77.6 ps after the mean at SS against 47 ps. Everything else passed: setup +2.9 ps at SS, hold +5.7 ps at FF, no slew or capacitance miss, DRC and LVS clean. The late register touches only ``scan_out[0]``, whose port budget is met in both modes. What remains open for the parent:
+State at run R20: **signed off**. ``make signoff`` of the release build gave SIGNOFF PASS, with setup +2.7 ps at SS, hold +6.0 ps at FF, no slew or capacitance miss, DRC and LVS clean, and every port register within its window (the farthest, ``u_result_queue.g_entry[1].word[107]_reg``, which drives ``scan_out[0]``, 33.1 ps after the ``core_clk`` mean at SS against 47 ps). What remains open for the parent:
 
-- The decaps hold the block's own supply noise. Our estimate of the droop in one cycle, with no charge from the grid, is 72 mV for the block and 155 mV over the lanes and the reduction tree (R18). No dynamic drop analysis has been run.
-- The comparison of the final netlist with the RTL leaves 666 of 32,779 points to random cycles instead of a proof.
+- The decaps hold the block's own supply noise. Our estimate of the droop in one cycle, with no charge from the grid, is 72 mV for the block and 155 mV over the lanes and the reduction tree (R20). No dynamic drop analysis has been run.
+- The comparison of the final netlist with the RTL leaves 669 of 32,779 points to random cycles instead of a proof.
 - Power, drop and every arc through an SRAM stay estimates until the SRAM has views beyond typical.
-- Nothing has been analysed at the parent level: grid, clock alignment and hold at the pins. The sign-off command's notes *closing: tool traps between a stock flow and sign-off* (section asap7, at 20,000 cells and more) report hold 4 to 6 ps worse in flat timing than in a block alone; this block's worst hold slack at FF is +5.7 ps.
-- A metal-only change reroutes the block as the ECO does, and that reroute alone moves the timing of paths that it does not change. Once on the final database of R18, with no repair, it moved setup by -3.2 to +5.5 ps and hold by -1.6 to +1.7 ps at the registers and SRAM inputs, and left setup WNS at +6.5 ps and hold WNS at +5.4 ps (R19).
+- Nothing has been analysed at the parent level: grid, clock alignment and hold at the pins. The sign-off command's notes *closing: tool traps between a stock flow and sign-off* (section asap7, at 20,000 cells and more) report hold 4 to 6 ps worse in flat timing than in a block alone; this block's worst hold slack at FF is +6.0 ps.
+- A metal-only change reroutes the block as the ECO does, and that reroute alone moves the timing of paths that it does not change. Once on the final database of R18, the first layout of 1.1, with no repair, it moved setup by -3.2 to +5.5 ps and hold by -1.6 to +1.7 ps at the registers and SRAM inputs, and left setup WNS at +6.5 ps and hold WNS at +5.4 ps (R19).

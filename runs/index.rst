@@ -246,3 +246,13 @@ Each row is one flow run. Timing is at SS with the func SDC. Area is the standar
      - 0 router violations
      - 12,003
      - r19_reroute_probe
+   * - R20
+     - 5b51c84 (release build from an empty folder, and the development build beside it), sign-off at 5510a44
+     - sign-off (full run) and the release bars
+     - +2.7 (sign-off, extracted)
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0 judged
+     - 11,951
+     - r20_release_1_1_port_registers
