@@ -6,7 +6,7 @@
 
 ## Release 1.1
 
-Build commit: **5b51c84**, from which the release build was made. 5510a44 adds the views and sign-off figures of that build, and **RECORDS_COMMIT** holds the records of run R20. The three have the same build inputs, so a clean `make signoff` at RECORDS_COMMIT compares with its own run's figures. Release 1.1 rebuilds 1.0's design (RTL frozen at 7b38ff6, the same outline, pins, limits and lock) with three changes to the base layers:
+Build commit: **5b51c84**, from which the release build was made. 5510a44 adds the views and sign-off figures of that build, and **88663f8** holds the records of run R20. The three have the same build inputs, so a clean `make signoff` at 88663f8 compares with its own run's figures. Release 1.1 rebuilds 1.0's design (RTL frozen at 7b38ff6, the same outline, pins, limits and lock) with three changes to the base layers:
 
 - **Decaps.** 50,812 decap cells (208.2 pF at TT) take 73% of the free sites. They are placed at the start of global route, so the router sees them, and the ECO takes them out before it legalizes its hold buffers and puts them back into the gaps before its route (`flow/decaps.tcl`). Our estimate of the droop in one cycle falls from 147 to 72 mV for the whole block (R20).
 - **Spare cells.** 58 groups of 24 cells (1,392 cells, 1.6% of the cell count) on a 24.1 x 22.1 um grid, for a later metal-only change: inverters, buffers, NAND2, NOR2, AOI/OAI, XOR2, AO22 (a mux with an inverter), two hold buffers, two scan flops on `core_clk` and one on `cfg_clk`, all inputs tied, outputs open; the spare flops are in the scan chains (`flow/spare_cells.tcl`, `make check-spares`).
