@@ -328,4 +328,4 @@ State at run R20: **signed off**. ``make signoff`` of the release build gave SIG
 - The comparison of the final netlist with the RTL leaves 669 of 32,779 points to random cycles instead of a proof.
 - Power, drop and every arc through an SRAM stay estimates until the SRAM has views beyond typical.
 - Nothing has been analysed at the parent level: grid, clock alignment and hold at the pins. The sign-off command's notes *closing: tool traps between a stock flow and sign-off* (section asap7, at 20,000 cells and more) report hold 4 to 6 ps worse in flat timing than in a block alone; this block's worst hold slack at FF is +6.0 ps.
-- A metal-only change reroutes the block as the ECO does, and that reroute alone moves the timing of paths that it does not change. Once on the final database of R18, the first layout of 1.1, with no repair, it moved setup by -3.2 to +5.5 ps and hold by -1.6 to +1.7 ps at the registers and SRAM inputs, and left setup WNS at +6.5 ps and hold WNS at +5.4 ps (R19).
+- A metal-only change reroutes the block as the ECO does, and that reroute alone moves the timing of paths that it does not change. Once on the released final database (R21), with no repair, it moved setup by -3.7 to +6.0 ps and hold by -5.3 to +2.3 ps at the registers and SRAM inputs, and left setup WNS at +2.8 ps and hold WNS at +6.0 ps.

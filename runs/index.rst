@@ -256,3 +256,13 @@ Each row is one flow run. Timing is at SS with the func SDC. Area is the standar
      - 0 judged
      - 11,951
      - r20_release_1_1_port_registers
+   * - R21
+     - 5510a44, final database of R20
+     - the ECO's full reroute with no repair
+     - +2.8 after the reroute (+2.7 before)
+     - 0
+     - +6.0 (FF; +6.0 before)
+     - not run
+     - 0 router violations
+     - 11,951
+     - r21_reroute_probe

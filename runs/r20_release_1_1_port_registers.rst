@@ -323,4 +323,4 @@ Not done or not checked
 - Repeatability was shown on one machine, by two builds side by side.
 - The long-leaf branch for registers below a clock gate did not run in this build, so it is untried on a real case.
 - The end of scan chain 0 stays the core_clk port register farthest from the mean, with 14 ps left in its window at SS.
-- The reroute probe on this final database (``make reroute-probe``) was started beside the sign-off runs and had not ended when these records were written.
+- The reroute probe on this final database (``make reroute-probe``) ran beside the sign-off runs and is recorded as R21.

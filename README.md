@@ -123,7 +123,7 @@ The pending list is empty. These are limits of the release, and misses of the pr
 - core_clk's skew at SS is 92.1 ps against R14's 77.0, and the 58 spare flops of cfg_clk, spread over the core, keep cfg_clk's at 67.5 ps against 16.5 (R20). Neither is a limit, but both cost hold buffers.
 - The decaps halve the droop estimate, but the lanes and the reduction tree, which draw more than half of the logic's charge, hold only 32 pF of the 208.2 pF, and their one-cycle estimate stays at 155 mV (R20). No dynamic drop analysis runs here, so the droop figures are our own estimates.
 - About 11.0% of the standard cells are hold buffers (9,765), and two thirds of them sit on scan shift paths from one flop's QN to the next flop's SI (R20). The ECO keeps its 10 ps hold margin for its full reroute, which added 3,319 of them, because the next release's metal-only change cannot add buffers. A smaller margin on scan inputs alone would save most of the ECO's.
-- The ECO's full reroute, run once more with no repair on R18's final database (R19), moved setup by -3.2 to +5.5 ps, hold by -1.6 to +1.7 ps and slew by -3.5 to +4.0 ps at the flops' and SRAMs' inputs. A metal-only change on these base layers goes through the same reroute, with the 2.7 ps of setup and 6.0 ps of hold that the base has (R20). The probe has not been run to its end on R20's final database, whose layout differs from R18's from the clock trees on.
+- The ECO's full reroute, run once more with no repair on the released final database (R21), moved setup by -3.7 to +6.0 ps, hold by -5.3 to +2.3 ps and slew by -10.6 to +3.0 ps at the flops' and SRAMs' inputs, with setup WNS going from +2.7 to +2.8 ps and hold WNS staying at +6.0 ps. A metal-only change on these base layers goes through the same reroute, and a 5.3 ps hold loss on a path at the worst hold slack would leave 0.7 ps, so such a change must check the worst hold paths after its route. It is one sample (R19 on R18's base gave -3.2 to +5.5 ps of setup and -1.6 to +1.7 ps of hold).
 - The ECO routes the whole block again after its repair, because routing only the changed nets either lost the router's patches or routed every net over the old wires (R12, R13).
 - `signoff run --only rtl` proves all but 669 of 32,779 compare points. The lanes' partial products rest on 20,000 random cycles, and nine scan-network window bits behind the registers that synthesis removed never changed in them.
 - The block has about 1.7 times the planned cell count at `LANES` = 8 (R01). Fewer lanes would miss the throughput limit, so the planned size was corrected.
