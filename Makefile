@@ -56,6 +56,7 @@ include flow/pnr.mk
 include flow/cts.mk
 include flow/route.mk
 include flow/views.mk
+include flow/eco1.mk
 
 # ORFS synthesis runs serially even under make -j, because its rule names 1_2_yosys.v and 1_2_yosys.sdc as
 # separate targets, and Yosys then ran twice at once on the same outputs.

@@ -312,7 +312,7 @@ Each Liberty model is written in an OpenROAD session with only its corner loaded
 
 The SRAM has a typical-only timing view, which both models use with a 10% derate. Every arc through an SRAM, the SRAM input hold, and the power and drop figures rest on that view and are estimates. The SRAMs stay abstract in the GDS, under their LEF pins, so the parent's layout and LVS must treat them as black boxes in the same way. The block's own LVS passed on that basis, tracing metal and vias to the cell pins, because the kit has no LVS deck (R14, R18).
 
-The views of this release were written from the final database of run R20, and ``views/`` holds its LEF and Liberty models. The LEF is the same as release 1.0's. The Liberty models changed with the layout, as their arcs include the new clock trees and port paths, and they keep the same pins and arcs.
+The views of release 1.1 were written from the final database of run R20, and ``views/`` holds its LEF and Liberty models. The LEF is the same as release 1.0's. The Liberty models changed with the layout, as their arcs include the new clock trees and port paths, and they keep the same pins and arcs.
 
 C model
 -------
@@ -322,7 +322,7 @@ The C model under ``model/`` (C99, gcc) is the bit-exact reference for every res
 Open items
 ----------
 
-State at run R20: **signed off**. ``make signoff`` of the release build gave SIGNOFF PASS, with setup +2.7 ps at SS, hold +6.0 ps at FF, no slew or capacitance miss, DRC and LVS clean, and every port register within its window (the farthest, ``u_result_queue.g_entry[1].word[107]_reg``, which drives ``scan_out[0]``, 33.1 ps after the ``core_clk`` mean at SS against 47 ps). What remains open for the parent:
+State of release 1.1 at run R20: **signed off**. ``make signoff`` of the release build gave SIGNOFF PASS, with setup +2.7 ps at SS, hold +6.0 ps at FF, no slew or capacitance miss, DRC and LVS clean, and every port register within its window (the farthest, ``u_result_queue.g_entry[1].word[107]_reg``, which drives ``scan_out[0]``, 33.1 ps after the ``core_clk`` mean at SS against 47 ps). A clean build on another machine (R22) gave the same figures and the same database at every stage. What remains open for the parent:
 
 - The decaps hold the block's own supply noise. Our estimate of the droop in one cycle, with no charge from the grid, is 72 mV for the block and 155 mV over the lanes and the reduction tree (R20). No dynamic drop analysis has been run.
 - The comparison of the final netlist with the RTL leaves 669 of 32,779 points to random cycles instead of a proof.

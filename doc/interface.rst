@@ -136,7 +136,7 @@ Candidates follow each other with no gap required, and ``tvalid`` may drop at an
 Stream errors
 ~~~~~~~~~~~~~
 
-Every error sets the sticky ``ERROR`` bit of ``STATUS`` and the error flag of the candidate's result. The candidate is still priced, returned and ranked like any other.
+Every error sets the sticky ``ERROR`` bit of ``STATUS`` and the error flag of the candidate's result. The candidate is still priced and returned with its cost, rate and distortion. From release 1.2 it takes no part in the ranking of its block (see Ranking). In release 1.1 it is ranked like any other candidate.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +179,7 @@ One result per candidate, in candidate order, with ``tlast`` on the block's last
      - the candidate's tag
    * - 15:8
      - best tag
-     - tag of the block's best candidate among those returned so far, this one included
+     - tag of the block's best error-free candidate among those returned so far, this one included, or the candidate's own tag while none of them is error-free (release 1.2, see Ranking)
    * - 25:16
      - last position
      - largest scan position (0 to 1023) whose level is not zero, 0 when none is
@@ -188,7 +188,7 @@ One result per candidate, in candidate order, with ``tlast`` on the block's last
      - every level of the candidate is zero
    * - 27
      - best so far
-     - cost is below that of every earlier candidate of the block (always set on the first)
+     - the candidate is error-free and its cost is below that of every earlier error-free candidate of the block (release 1.2, see Ranking)
    * - 28
      - block last
      - copy of ``m_axis_res_tlast``
@@ -205,7 +205,17 @@ One result per candidate, in candidate order, with ``tlast`` on the block's last
      - cost
      - (distortion x norm >> norm shift) + lambda x rate, from the full-width sums, saturated to 2^40 - 1
 
-"Best so far" compares the full-width cost (59 bits), not the saturated field, so saturation never decides the ranking. Equal costs keep the earlier candidate.
+Ranking
+~~~~~~~
+
+Candidates compete within their block, which ends with the result that carries ``tlast``. The ranking compares the full-width cost (59 bits), not the saturated field, so saturation never decides it. In release 1.2:
+
+- A candidate whose result has the error flag (bit 29) does not rank. Its bit 27 is clear, and it changes neither the block's minimum cost nor the best tag of later results.
+- An error-free candidate has bit 27 set when its cost is below that of every earlier error-free candidate of the block. The block's first error-free candidate always has it, and equal costs keep the earlier candidate.
+- Best tag (bits 15:8) is the tag of the block's best error-free candidate among those returned so far, this one included. While no candidate of the block returned so far is error-free, it is the candidate's own tag.
+- The result with ``tlast`` ends the block, errored or not, and the next block starts with no best. A ``core_rst_n`` also starts a new block.
+
+Release 1.1 ranks every candidate, errored or not. Its bit 27 is set when the cost is below that of every earlier candidate of the block (always on the first), and its best tag is the tag of the block's best candidate among those returned so far, this one included. The views of both releases stay buildable, and *Integration of rdo_estimator* names the commit of each.
 
 Arithmetic
 ----------
@@ -343,6 +353,8 @@ Concurrent requests
      - results wait in a 16-entry queue. The read sequencer stops when the queue has no free entry for another candidate, then the ingest stops when both sets are full, so ``s_axis_coef_tready`` falls. No result is lost or reordered.
    * - two candidates, equal cost
      - the earlier one stays best
+   * - an errored candidate cheaper than the block's best
+     - release 1.2: the best stays, and the errored result has bit 27 clear and carries the best's tag
 
 Resets
 ------

@@ -61,7 +61,7 @@ Coefficients enter on the south edge, are written into one of two SRAM sets, rea
      - both
      - wrapper of the kit's ICG, test enable from ``scan_en``
 
-Every lane cycle and every accumulator carries its candidate's control (QP slot, component, size, tag, first and last flags, block last and error). No unit keeps "the current candidate's" parameters in one register, because about ten candidates can be between the read sequencer and the result port at once (R1).
+Every lane cycle and every accumulator carries its candidate's control (QP slot, component, size, tag, first and last flags, block last and error). No unit keeps "the current candidate's" parameters in one register, because about ten candidates can be between the read sequencer and the result port at once (DR1).
 
 Memory use
 ----------
@@ -78,9 +78,9 @@ The ingest fills one set while the read sequencer empties the other. The sets ar
 
 Descriptors of every accepted candidate (tag, size, component, scan, slot, beat count, error, block last, 25 bits) go into one descriptor queue that both sets share. The sets are always read in turn, so a descriptor needs no set field. An entry is reserved at a candidate's first beat, written at its last and freed when the read sequencer starts the candidate. The queue has 66 entries. The worst sustained mix that keeps one beat per cycle is a 32x32 candidate followed by its 64 4x4 splits: while the 32x32 is read (128 cycles), the other set accepts all 64 splits. That is 64 descriptors, plus the one being read and the one being written. A set that would take more descriptors than the queue has free is closed like a full set.
 
-With ``LANES`` = 8 the read sequencer reads one group every two cycles, which equals the ingest's rate of one group every two beats. With 32x32 traffic the reader empties a set in exactly the 128 cycles that the ingest takes to fill the other, so the hand-over is exact and results come every 128 cycles. A stream of blocks whose candidates add up to 128 beats (a TU and its splits) is also exact. Any other mix can leave the reader idle until the next candidate boundary of the filling set. Because both rates are equal, those idle cycles are never won back, and the ingest loses them once a set fills. Lanes above 8 read faster and recover them, which is the only gain of a wider block (R10).
+With ``LANES`` = 8 the read sequencer reads one group every two cycles, which equals the ingest's rate of one group every two beats. With 32x32 traffic the reader empties a set in exactly the 128 cycles that the ingest takes to fill the other, so the hand-over is exact and results come every 128 cycles. A stream of blocks whose candidates add up to 128 beats (a TU and its splits) is also exact. Any other mix can leave the reader idle until the next candidate boundary of the filling set. Because both rates are equal, those idle cycles are never won back, and the ingest loses them once a set fills. Lanes above 8 read faster and recover them, which is the only gain of a wider block (DR10).
 
-A candidate that ``tlast`` cuts short records its beat count. The read sequencer reads its full group count and replaces each group row that was never written in this candidate by zeros, so stale SRAM contents are never used (R8).
+A candidate that ``tlast`` cuts short records its beat count. The read sequencer reads its full group count and replaces each group row that was never written in this candidate by zeros, so stale SRAM contents are never used (DR8).
 
 Pipeline and latency
 --------------------
@@ -123,19 +123,19 @@ The idle-block read schedule is exact: the candidate whose last beat is accepted
 Arithmetic
 ----------
 
-The arithmetic is in the interface document. The rules are the baseline decoder's, carried over: magnitude classes are bit lengths of the level, as the size categories of the JPEG entropy coder (the thesis on a hardware JPEG decoder, section on Huffman coding); division is a multiply by a programmed scale followed by a shift; every sum keeps its full width, and only the reported fields and the final cost saturate (R5). The quantizer shift, offset and remainder shift are adjusted by TU size, and the norm is held per QP slot and size, because the transform gain differs between sizes and the remainder is measured in units of the slot's scale.
+The arithmetic is in the interface document. The rules are the baseline decoder's, carried over: magnitude classes are bit lengths of the level, as the size categories of the JPEG entropy coder (the thesis on a hardware JPEG decoder, section on Huffman coding); division is a multiply by a programmed scale followed by a shift; every sum keeps its full width, and only the reported fields and the final cost saturate (DR5). The quantizer shift, offset and remainder shift are adjusted by TU size, and the norm is held per QP slot and size, because the transform gain differs between sizes and the remainder is measured in units of the slot's scale.
 
 Configuration
 -------------
 
-``rdo_config`` holds the parameters in ``cfg_clk`` flops, and the core reads them over plain synchronous paths of one core cycle. Software rewrites a QP slot's parameters, norms included, only while the slot's busy bit is clear (R4). Commands from the configuration side cross as a pulse of one ``cfg_clk`` cycle that resets to 0. The core acts on its rising edge, in exactly one core cycle, so neither the second core edge of the pulse nor a ``cfg_rst_n`` repeats a command. A stream error set in that same core cycle wins over the clear (R7).
+``rdo_config`` holds the parameters in ``cfg_clk`` flops, and the core reads them over plain synchronous paths of one core cycle. Software rewrites a QP slot's parameters, norms included, only while the slot's busy bit is clear (DR4). Commands from the configuration side cross as a pulse of one ``cfg_clk`` cycle that resets to 0. The core acts on its rising edge, in exactly one core cycle, so neither the second core edge of the pulse nor a ``cfg_rst_n`` repeats a command. A stream error set in that same core cycle wins over the clear (DR7).
 
 Clocks, resets and modes
 ------------------------
 
 - ``cfg_clk`` is divided outside from the same source, synchronous 2:1 and in phase, and enters as a port. Crossings between the clocks are plain synchronous paths timed at 941 ps, and the two trees are balanced to each other at the crossing registers.
 - A one-cycle ``core_clk`` event cannot be seen by ``cfg_clk``, so every event that software reads is held in a core-domain register (``ERROR``, the busy counters).
-- Each reset is registered once at its pin, replicated beside each port, and gates every handshake output of that port (R3).
+- Each reset is registered once at its pin, replicated beside each port, and gates every handshake output of that port (DR3).
 - ``shift`` mode: ``scan_en`` high, both clocks at 10 ns, SRAM chip enables held off. Eight chains, none mixing ``core_clk`` and ``cfg_clk`` flops, are stitched after detailed placement in placement order, chains 0 to 5 on ``core_clk`` and chains 6 and 7 on ``cfg_clk``. Their lengths are in the integration notes (section Test).
 - Clock gating: the ingest's pin register (by ``tready``) and descriptor-queue entries, the group and window registers, lane stages and the lane-parameter registers by lane-cycle valid, the reduction's window and accumulator registers, the cost stages, the result-queue entries and output register, and the configuration register groups. Every gate is an ``rdo_clock_gate``.
 
@@ -187,7 +187,7 @@ Results, from ``rdo_cost`` to ``rdo_result_queue``: ``result_valid``, ``result_d
 Floorplan
 ---------
 
-The outline is a rectangle at 2:1 with the long edge south, sized from the measured cell area of the first scanned netlist at 46% utilization, and frozen at RTL freeze (R9), which holds it at a die of 267.30 x 135.00 um. Eight macros of 16.72 x 42.0 um are 5,618 um2. The first estimate of 7,300 um2 of cells gave a core of about 28,000 um2. The scanned netlist measured 10,566 um2 of cells (76,494 cells, 10,371 scan flops, run R01), so the core at 46% is about 35,180 um2. Whole rows and sites at 2:1 round it to 265.14 x 132.57 um (35,150 um2), in a die of 267.30 x 135.00 um with 1.08 um margins (1.35 um on the south side, so that the north core edge falls on the M4 track grid of the SRAM pins).
+The outline is a rectangle at 2:1 with the long edge south, sized from the measured cell area of the first scanned netlist at 46% utilization, and frozen at RTL freeze (DR9), which holds it at a die of 267.30 x 135.00 um. Eight macros of 16.72 x 42.0 um are 5,618 um2. The first estimate of 7,300 um2 of cells gave a core of about 28,000 um2. The scanned netlist measured 10,566 um2 of cells (76,494 cells, 10,371 scan flops, run R01), so the core at 46% is about 35,180 um2. Whole rows and sites at 2:1 round it to 265.14 x 132.57 um (35,150 um2), in a die of 267.30 x 135.00 um with 1.08 um margins (1.35 um on the south side, so that the north core edge falls on the M4 track grid of the SRAM pins).
 
 - Macros sit flush with the north core edge, unrotated or mirrored about the y axis so that their M4 pins face a shared channel of at least 15 um (15.03 um on the site grid), kept free of placed logic by a soft blockage. Pairs {0, 2} and {1, 3} of set 0 sit in the north-west and {4, 6} and {5, 7} of set 1 in the north-east. A pair shares write data and address in its channel.
 - South edge, on M5 at a pitch of 0.864 um: ``s_axis_coef_*`` centred on the west half and ``m_axis_res_*`` on the east half, each with ``tdata`` in ascending bit order from west to east, then ``tuser`` (coefficients only), ``tlast``, ``tvalid``, ``tready``. This is the pin order of the transform and mode-decision neighbours. The positions are tabled in the integration notes (*Integration of rdo_estimator*, section Pin map).
@@ -233,7 +233,7 @@ The base layers carry spare cells, so that a later logic change can be made in m
      - 5
      - ties, eight inputs each
 
-That is 24 cells a group and 1,392 in all, 1.6% of the cell count, inside the usual 1 to 2%. Every input of a spare is tied low through a tie cell of its group and every output is open. The combinational spares and the ties are ``dont_touch``, so repair leaves them alone. The spare flops are scan flops like all others: D is tied, SE comes from the ``scan_en`` tree and CLK from the clock port's net before the tree is built, so the tree balances them, and the stitching stage puts them into the chains of their own clock (116 on ``core_clk``, 58 on ``cfg_clk``). A flop with SE tied would capture D during shift and break its chain, and one left off the chains would be a register outside full scan once a change used it (design review R16). The names say what each cell is (``spare_g07_nand_1``, ``spare_g07_flop_cfg_clk_0``). ``make check-spares`` lists every group with its place and cells, and checks on the final database that every spare is placed, tied and unused, that the spare flops are on their clock, ``scan_en`` and a chain, and the reach of the grid.
+That is 24 cells a group and 1,392 in all, 1.6% of the cell count, inside the usual 1 to 2%. Every input of a spare is tied low through a tie cell of its group and every output is open. The combinational spares and the ties are ``dont_touch``, so repair leaves them alone. The spare flops are scan flops like all others: D is tied, SE comes from the ``scan_en`` tree and CLK from the clock port's net before the tree is built, so the tree balances them, and the stitching stage puts them into the chains of their own clock (116 on ``core_clk``, 58 on ``cfg_clk``). A flop with SE tied would capture D during shift and break its chain, and one left off the chains would be a register outside full scan once a change used it (design review DR16). The names say what each cell is (``spare_g07_nand_1``, ``spare_g07_flop_cfg_clk_0``). ``make check-spares`` lists every group with its place and cells, and checks on the final database that every spare is placed, tied and unused, that the spare flops are on their clock, ``scan_en`` and a chain, and the reach of the grid.
 
 Timing budgets
 --------------
@@ -279,7 +279,7 @@ At 1.0625 GHz most of a cycle's charge is drawn within about 100 ps of the clock
 
 The sign-off power of R14 (per instance, TT, workload activity) puts about 21 mW into the logic, which is 28 pC a cycle at 0.7 V. The lanes and the reduction tree draw 11.0 mW of it in a quarter of the standard-cell area, the rows along the SRAM band and in the channels 5.7 mW (the SRAMs themselves not counted), the rest of the logic 4.2 mW, and the clock network, spread over all three, 7.0 mW. The cells' own capacitance between the rails, counted from the kit's netlist at 0.073 fF a fin (a quiet INVx1 in ngspice, ``scripts/decap_capacitance.txt``), is about 190 pF. Drawn from that alone, one cycle's charge would pull the supply down by about 150 mV, and by about 230 mV over the lanes.
 
-The decaps take the middle of every free run of sites in every row and leave three sites free at each end, beside the logic cells, for pin access. The widest fits first (DECAPx10, x6, x4 and x2; 5.42, 3.28, 2.22 and 1.15 fF at TT). In the release build this gave 50,609 decaps and 207.5 pF on 73% of the free sites, about as much as the cells' own capacitance, which halves the droop estimate of one cycle from about 147 to 72 mV (run R18). The decaps follow the free space. The lanes and the reduction tree are the densest logic and get the least decap for their charge (32 pF, and an estimate of 155 mV there), the SRAM band (81 pF) and the other logic (94 pF) more. A clock buffer has 255 fF of decap within 5 um on average. A clock buffer gets the decaps in the free runs on either side of it. No site beside a cell is taken, and no other rule keeps room for repair after routing: the ECO takes every decap out before it legalizes its hold buffers and puts decaps into the gaps that are left before its route (design review R15), and the global route stage does the same around its repair.
+The decaps take the middle of every free run of sites in every row and leave three sites free at each end, beside the logic cells, for pin access. The widest fits first (DECAPx10, x6, x4 and x2; 5.42, 3.28, 2.22 and 1.15 fF at TT). In the release build this gave 50,609 decaps and 207.5 pF on 73% of the free sites, about as much as the cells' own capacitance, which halves the droop estimate of one cycle from about 147 to 72 mV (run R18). The decaps follow the free space. The lanes and the reduction tree are the densest logic and get the least decap for their charge (32 pF, and an estimate of 155 mV there), the SRAM band (81 pF) and the other logic (94 pF) more. A clock buffer has 255 fF of decap within 5 um on average. A clock buffer gets the decaps in the free runs on either side of it. No site beside a cell is taken, and no other rule keeps room for repair after routing: the ECO takes every decap out before it legalizes its hold buffers and puts decaps into the gaps that are left before its route (design review DR15), and the global route stage does the same around its repair.
 
 ``make decap-droop`` gives, for each region and for the clock buffers, the decap capacitance and the droop estimate of one cycle from the sign-off power of the final database. It assumes that the grid gives no charge within the cycle and that the whole cycle's charge is drawn at once, so it overstates the droop, and no dynamic drop analysis runs here. The figures of the release build are in its run record.
 

@@ -266,3 +266,13 @@ Each row is one flow run. Timing is at SS with the func SDC. Area is the standar
      - 0 router violations
      - 11,951
      - r21_reroute_probe
+   * - R22
+     - 3a8625b (clean checkout, empty build folder, another machine; build inputs of 5b51c84)
+     - sign-off (full run), SIGNOFF PASS
+     - +2.7 (sign-off, extracted)
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0 judged
+     - 11,951
+     - r22_release_1_1_check
