@@ -85,19 +85,28 @@ check-fault:
 	grep -q '^FAIL  SRAM orientations' $(BUILD)/flow/logs/check_fault.log
 	@echo "floorplan check rejects a turned SRAM"
 
-# The full run rebuilds the layout and the hand-off views, runs the sign-off command and then the project's own
-# checks on the final netlist and database. Every check runs even after a failure, and make fails if any did.
+# The full run rebuilds the layout and the hand-off views of 1.1 and of the ECO of 1.2, runs the sign-off command
+# on both configurations side by side and then the project's own checks of each. Every check runs even after a
+# failure, and make fails if any did.
 FINAL_DIR := $(PNR_DIR)/reports/final
+ECO1_FINAL_DIR := $(ECO1_FLOW)/reports/final
 SIGNOFF_FLAGS ?=
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 7
 
-signoff: gds views
-	@mkdir -p $(FINAL_DIR); status=0; \
+signoff: gds views eco1-views eco1-synth
+	@mkdir -p $(FINAL_DIR) $(ECO1_FINAL_DIR); status=0; \
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(ECO1_FINAL_DIR)/signoff.txt 2>&1 & eco_run=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(FINAL_DIR)/signoff.txt; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	wait $$eco_run || status=1; \
+	cat $(ECO1_FINAL_DIR)/signoff.txt; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(FINAL_DIR)/$$check.txt 2>&1; then echo "PASS  $$check"; \
 	  else echo "FAIL  $$check (see $(FINAL_DIR)/$$check.txt)"; status=1; fi; \
+	done; \
+	for check in $(ECO1_OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(ECO1_FINAL_DIR)/$$check.txt 2>&1; then echo "PASS  $$check"; \
+	  else echo "FAIL  $$check (see $(ECO1_FINAL_DIR)/$$check.txt)"; status=1; fi; \
 	done; exit $$status
 
 # OWN CHECKS
@@ -147,7 +156,7 @@ digests-check:
 
 # CI
 # The two checks on the placed database name no prerequisite, so they are started here once placement is done.
-test: model-check cases-check signoff-ci xcheck early placed-checks
+test: model-check cases-check signoff-ci eco1-cases-check eco1-signoff-ci eco1-xcheck xcheck early placed-checks
 
 placed-checks: place_global
 	$(MAKE) --no-print-directory check-global check-fault

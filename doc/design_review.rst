@@ -111,7 +111,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - ``best_tag`` has no reset, and in release 1.1 the first candidate of every block loads it. Once an errored candidate does not rank, a block that starts with one reports the best tag as X in RTL and as the power-up value in the netlist runs, and after a clean block it reports the previous block's tag. The early-``tlast`` candidate, first after reset and alone in its block, is such a case.
      - medium
      - The specification gives the field while no error-free candidate has been returned (the candidate's own tag). For a ranked candidate the data input of the best-tag mux is ``error & ~none_yet ? best_tag : tag``.
-     - the 1.2 ranking cases (verification plan, release 1.2): an errored first candidate after reset, after a clean block and after a mid-block ``core_rst_n``, also in the gate-level runs from random and all-ones starts
+     - runs ``ranking`` and ``errors`` of the 1.2 bench (verification plan, section Release 1.2 ranking): an errored first candidate after reset, after a clean block and after a mid-block ``core_rst_n``, also in the gate-level runs from random and all-ones starts
    * - DR21
      - The ranking signal (``best_so_far``) ends a 61-bit carry chain and drives about 62 loads through a buffer tree, and its worst path had +2.9 ps at SS in run R18. A spare ``NAND2x1`` in LVT adds about 15 to 23 ps before any wire to its group. Metal cannot resize, buffer or swap Vt to win that back, so the path would end at about -13 to -25 ps.
      - high

@@ -101,7 +101,7 @@
 +    send_small(&stream, &config, 0x43, 0, 200, 0, &result);
 +    expect_rank("clean after all errored", &result, 0x43, 1);
 +
-+    /* An equal clean cost after an errored one still ranks */
++    /* Ties with errored candidates */
 +    send_small(&stream, &config, 0x44, 1, 200, 1, &result);
 +    expect_rank("errored equal last", &result, 0x43, 0);
 +    send_small(&stream, &config, 0x51, 1, 30, 0, &result);

@@ -174,7 +174,33 @@
      if (entry.loose) begin
        if (data[7:0] !== expected[7:0] || last !== expected[128] || data[28] !== expected[28]
            || data[29] !== expected[29])
-@@ -996,8 +1076,8 @@
+@@ -849,6 +929,13 @@
+     expect_queue.push_back('{candidate, block_loose});
+   endtask
+ 
++  // No beat is offered while tvalid is low, so the other pins carry junk that the block must ignore.
++  task automatic scramble_idle_pins();
++    s_axis_coef_tdata = {$urandom, $urandom, $urandom, $urandom};
++    s_axis_coef_tuser = 16'($urandom);
++    s_axis_coef_tlast = 1'($urandom);
++  endtask
++
+   // Called at a drive instant. Presents the beat at once and returns at the drive instant after
+   // the edge that accepted it, with tvalid still high.
+   task automatic offer_beat(input int index);
+@@ -873,7 +960,10 @@
+         if (pause_per_mille > 0 && $urandom_range(999, 0) < pause_per_mille)
+           gap = $urandom_range(200, 50);
+         s_axis_coef_tvalid = 1'b0;
+-        repeat (gap) @(core_drive);
++        repeat (gap) begin
++          scramble_idle_pins();
++          @(core_drive);
++        end
+       end
+       offer_beat(index);
+     end
+@@ -996,8 +1086,8 @@
      @(cfg_drive);
    endtask
  
@@ -185,14 +211,16 @@
      reset_both();
      sink_mode = SINK_READY;
      s_axil_bready = 1'b1;
-@@ -1127,6 +1207,37 @@
+@@ -1127,6 +1217,52 @@
      axil_read(12'hffc, status);
    endtask
  
-+  // Blocks with errored candidates, then a core reset in mid-block with the next candidate partly
-+  // received, which is sent again in full afterwards.
++  // Blocks with errored candidates, then a core reset in mid-block while the next candidate is being
++  // priced and the one after it is partly received. Both are sent again in full afterwards.
 +  task automatic run_ranking();
-+    int prefix;
++    int     next;
++    int     cut;
++    longint read_edge;
 +
 +    start_case("ranking", 1'b1);
 +    sink_mode = SINK_STALLS;
@@ -201,14 +229,27 @@
 +    drain();
 +    expect_error_bit(1'b1, "before the core reset");
 +
-+    // core reset
-+    prefix = candidate_beats[beat_candidate[reset_beat]] / 2;
-+    send_range(reset_beat, reset_beat + prefix);
-+    repeat (20) @(core_drive);
-+    $display("core_rst_n asserted after edge %0d, candidate %0d cut after %0d of %0d beats",
-+             core_cycle, beat_candidate[reset_beat], prefix, candidate_beats[beat_candidate[reset_beat]]);
++    // A reset of one cycle about halfway between the read of the next candidate's last group (t0)
++    // and its result, while the candidate after it is partly received.
++    next = beat_candidate[reset_beat];
++    if (next + 1 >= candidate_count) begin
++      fail("ranking case needs two candidates after its core reset");
++      return;
++    end
++    send_range(reset_beat, candidate_first[next + 1]);
++    read_edge = source_last_edge + 1 + candidate_beats[next];
++    cut = candidate_first[next + 1];
++    while (core_cycle < read_edge + 8 && cut + 1 < candidate_first[next + 1] + candidate_beats[next + 1]) begin
++      offer_beat(cut);
++      cut++;
++    end
++    s_axis_coef_tvalid = 1'b0;
++    while (core_cycle < read_edge + 8)
++      @(core_drive);
++    $display("core_rst_n low for one cycle after edge %0d (t0 of candidate %0d at %0d), candidate %0d cut after %0d of %0d beats",
++             core_cycle, next, read_edge, next + 1, cut - candidate_first[next + 1], candidate_beats[next + 1]);
 +    core_rst_n = 1'b0;
-+    repeat (4) @(core_drive);
++    @(core_drive);
 +    core_rst_n = 1'b1;
 +    @(core_drive);
 +    if (expect_queue.size() != 0)
@@ -223,7 +264,7 @@
    task automatic run_extremes();
      start_case("extremes");
      read_back_writes(1'b0);
-@@ -1585,6 +1696,7 @@
+@@ -1585,6 +1721,7 @@
        "cfg_reset":    watchdog_cycles = 10000;
        "reprogram":    watchdog_cycles = 10000;
        "clear":        watchdog_cycles = 6000;
@@ -231,7 +272,7 @@
        "extremes":     watchdog_cycles = 8000;
        default: begin
          fail($sformatf("unknown test %s", test_name));
-@@ -1604,6 +1716,7 @@
+@@ -1604,6 +1741,7 @@
        "cfg_reset":    run_cfg_reset();
        "reprogram":    run_reprogram();
        "clear":        run_clear();

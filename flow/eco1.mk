@@ -43,8 +43,11 @@ eco1-sim: eco1-src
 	  grep -h '^FIGURE' $(ECO1_DIR)/sim/$$run.log || true; \
 	done; exit $$status
 
+# CI runs the patched bench, its mutants and coverage beside the base's.
+ECO1_CI_CHECKS ?= lock,design,bench,mutants,coverage
+
 eco1-signoff-ci: eco1-src
-	signoff run $(ECO1_CONFIG) --only lock,design,bench
+	signoff run $(ECO1_CONFIG) --only $(ECO1_CI_CHECKS)
 
 # SYNTHESIS OF THE PATCHED RTL
 # The same ORFS synthesis and scan-flop replacement as the base, on the patched copy. Sign-off compares the ECO
@@ -68,3 +71,133 @@ $(ECO1_SYNTH)/1_scan.odb $(ECO1_SYNTH)/1_scan.v &: $(ECO1_SYNTH)/1_synth.odb flo
 
 .PHONY: eco1-synth
 eco1-synth: $(ECO1_SYNTH)/1_scan.v
+
+# ECO STAGE
+# The metal-only change on the released 1.1 final database. It starts only when every stage of the base equals
+# the released one (runs/release_digests.txt). ECO1_ROUTE chooses the route: changed (only the changed nets) or
+# full (every signal net), and the stamp hashes it and the thread count.
+ECO1_FLOW := $(ECO1_DIR)/flow
+ECO1_ROUTE ?= changed
+ECO1_ENV = PNR_RESULTS_DIR=$(PNR_DIR) ECO1_RESULTS_DIR=$(ECO1_FLOW) ECO1_ROUTE=$(ECO1_ROUTE)
+ECO1_INPUTS = flow/eco1.tcl flow/pnr_settings.tcl flow/eco1.mk $(PNR_DIR)/6_final.odb
+
+$(ECO1_FLOW)/stamps/eco1.hash: pnr_force $(ECO1_INPUTS)
+	@mkdir -p $(@D)
+	@{ sha256sum $(ECO1_INPUTS); echo "threads $(ROUTE_THREADS) route $(ECO1_ROUTE)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_FLOW)/6_final.odb: $(ECO1_FLOW)/stamps/eco1.hash
+	$(MAKE) --no-print-directory digests digests-check
+	@mkdir -p $(ECO1_FLOW)/logs $(ECO1_FLOW)/reports
+	cp $(PNR_DIR)/reports/scan_chains.txt $(PNR_DIR)/reports/5_1_overflow.txt $(ECO1_FLOW)/reports/
+	@echo "pnr: eco1"
+	@start=$$(date +%s); \
+	$(ECO1_ENV) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/eco1.tcl > $(ECO1_FLOW)/logs/eco1.log 2>&1 \
+	  || { tail -30 $(ECO1_FLOW)/logs/eco1.log; exit 1; }; \
+	echo "eco1 $$(( $$(date +%s) - start )) s" | tee -a $(ECO1_FLOW)/logs/eco1.log
+
+# The GDS, the picture and the hand-off views of 1.2 come from the ECO's database by the base's own rules, with
+# the ECO's folder as the flow folder. Its final database is made here and never by those rules.
+ECO1_MAKE = $(MAKE) --no-print-directory -o $(ECO1_FLOW)/6_final.odb PNR_DIR=$(ECO1_FLOW)
+
+# The patched C model, by explicit rules, which take precedence over the base's pattern rule.
+$(ECO1_FLOW)/views/model/rdo_model.c: $(ECO1_SRC)/model/rdo_model.c
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO1_FLOW)/views/model/rdo_model.h: $(ECO1_SRC)/model/rdo_model.h
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: eco1 eco1-gds eco1-views eco1-paths-before eco1-paths-after
+eco1: eco1-src $(ECO1_FLOW)/6_final.odb
+
+eco1-gds: eco1
+	$(ECO1_MAKE) gds
+
+eco1-views: eco1-gds
+	$(ECO1_MAKE) views
+
+# Slack of the changed paths, before on the 1.1 final database and after on the ECO's.
+eco1-paths-before:
+	$(PNR_ENV) PATHS_DB=$(PNR_DIR)/6_final.odb PATHS_REPORT=$(ECO1_FLOW)/reports/eco1_paths_before.txt \
+	  $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) scripts/eco1_paths.tcl > $(ECO1_FLOW)/logs/eco1_paths_before.log 2>&1 \
+	  || { tail -20 $(ECO1_FLOW)/logs/eco1_paths_before.log; exit 1; }
+	cat $(ECO1_FLOW)/reports/eco1_paths_before.txt | head -12
+
+eco1-paths-after: eco1
+	$(PNR_ENV) PATHS_DB=$(ECO1_FLOW)/6_final.odb PATHS_REPORT=$(ECO1_FLOW)/reports/eco1_paths_after.txt \
+	  $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) scripts/eco1_paths.tcl > $(ECO1_FLOW)/logs/eco1_paths_after.log 2>&1 \
+	  || { tail -20 $(ECO1_FLOW)/logs/eco1_paths_after.log; exit 1; }
+	cat $(ECO1_FLOW)/reports/eco1_paths_after.txt | head -12
+
+# OWN CHECKS OF 1.2
+# The base's checks on the ECO's files: the final netlist and database, the views and their readback. The spare
+# check takes the list of spares that the ECO uses, and the four-state check runs on the patched RTL.
+ECO1_SPARES_USED = $(ECO1_FLOW)/reports/spares_used.txt
+ECO1_OWN_CHECKS := eco1-scan-sim-final eco1-xcheck eco1-vt-share eco1-check-final eco1-check-spares eco1-clock-final \
+  eco1-check-overflow eco1-views-check eco1-views-check-model eco1-views-check-fault
+
+.PHONY: $(ECO1_OWN_CHECKS) eco1-signoff
+eco1-scan-sim-final:
+	SCAN_SIM_DIR=$(ECO1_DIR)/scan_sim_final scripts/scan_shift_sim.sh $(ECO1_FLOW)/6_final.v $(ECO1_FLOW)/reports/scan_chains.txt
+
+# The four-state check works in one folder, so it follows the base's under make -j.
+eco1-xcheck: eco1-src xcheck
+	RTL_DIR=$(ECO1_SRC)/rtl tb/xcheck.sh
+
+eco1-vt-share:
+	tclsh scripts/vt_share.tcl $(ECO1_FLOW)/6_final.v
+
+eco1-check-final:
+	CHECK_DB=$(ECO1_FLOW)/6_final.odb $(OPENROAD) -exit -no_init scripts/check_final.tcl
+
+eco1-check-spares:
+	CHECK_DB=$(ECO1_FLOW)/6_final.odb SPARES_USED=$(ECO1_SPARES_USED) $(OPENROAD) -exit -no_init scripts/check_spares.tcl
+
+eco1-clock-final:
+	$(ECO1_MAKE) FINAL_DIR=$(ECO1_FLOW)/reports/final clock-final
+
+eco1-check-overflow:
+	tclsh scripts/check_overflow.tcl $(ECO1_FLOW)/reports/5_1_overflow.txt
+
+eco1-views-check:
+	$(ECO1_MAKE) VIEWS_CHECKS="views-check-gds views-check-lef views-check-lib views-check-sdc views-check-netlist" views-check
+
+eco1-views-check-fault:
+	$(ECO1_MAKE) views-check-fault
+
+# The C model of 1.2 as the integrator gets it must give the results of the patched cases. The base's model check
+# compares with the 1.1 cases, whose errored candidates rank.
+ECO1_VIEWS_MODEL_DIR ?= $(ECO1_FLOW)/views/model
+ECO1_MODEL_CHECK = $(ECO1_FLOW)/views_check_model
+
+eco1-views-check-model:
+	@mkdir -p $(ECO1_MODEL_CHECK)
+	$(CC) -O2 -std=c99 -Wall -Wextra -Werror -I$(ECO1_VIEWS_MODEL_DIR) -o $(ECO1_MODEL_CHECK)/views_model_use \
+	  scripts/check_views_model.c $(ECO1_VIEWS_MODEL_DIR)/rdo_model.c
+	@for case in mixed errors; do \
+	  cases=$(ECO1_SRC)/tests/cases/$$case; \
+	  $(ECO1_MODEL_CHECK)/views_model_use $$cases.cfg.hex $$cases.beats.hex > $(ECO1_MODEL_CHECK)/model_$$case.txt || exit 1; \
+	  grep -v '^//' $$cases.results.hex | tail -n +2 | diff -q - $(ECO1_MODEL_CHECK)/model_$$case.txt >/dev/null \
+	    || { echo "FAIL  C model view: $$case results differ from the 1.2 cases"; exit 1; }; \
+	  echo "PASS  C model view: $$case, $$(wc -l < $(ECO1_MODEL_CHECK)/model_$$case.txt) results equal to the 1.2 cases"; \
+	done
+
+# DIGEST OF THE ECO
+# The content digest of the ECO's database, committed with release 1.2 (runs/release_1_2_digests.txt), to show
+# that the stage repeats at its thread count.
+ECO1_DIGESTS := runs/release_1_2_digests.txt
+
+.PHONY: eco1-digests eco1-digests-check
+eco1-digests:
+	@mkdir -p $(ECO1_FLOW)/reports; set -o pipefail; \
+	{ echo "# generated by make eco1-digests (scripts/db_digest.sh); do not edit"; \
+	  scripts/db_digest.sh $(ECO1_FLOW)/6_final.odb $(ECO1_DIR)/digest_work | sed "s/^/eco1 /"; } \
+	  > $(ECO1_FLOW)/reports/digests.txt
+	@cat $(ECO1_FLOW)/reports/digests.txt
+
+eco1-digests-check:
+	@test -s $(ECO1_FLOW)/reports/digests.txt || { echo "DIGESTS FAIL no digest of this ECO"; exit 1; }
+	@if diff <(grep -v '^#' $(ECO1_DIGESTS)) <(grep -v '^#' $(ECO1_FLOW)/reports/digests.txt); then \
+	  echo "DIGESTS PASS the ECO equals the released one"; else echo "DIGESTS FAIL"; exit 1; fi

@@ -9,8 +9,9 @@ set block [ord::get_db_block]
 set eco_start [clock seconds]
 
 # NETLIST QUERIES
+# Names are given plain, and the database keeps the brackets of bus bits escaped.
 proc inst_named { name } {
-  set inst [$::block findInst $name]
+  set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
   if { $inst eq "NULL" } {
     utl::error FLW 901 "no instance $name in the base database"
   }
@@ -110,17 +111,19 @@ proc centroid { insts } {
 
 # REGISTERS OF THE COST STAGE
 # Synthesis names the result register after the top-level port that it feeds.
-set result_best [inst_named result_data\[27\]_reg]
-set valid_reg [inst_named u_cost.gen_stage_gate\[3\].u_gate.enable_reg]
+set result_best [inst_named {result_data[27]_reg}]
+set valid_reg [inst_named {u_cost.gen_stage_gate[3].u_gate.enable_reg}]
 set error_reg [inst_named u_cost.error_3_reg]
-set minimum_58 [inst_named u_cost.block_minimum\[58\]_reg]
-set minimum_57 [inst_named u_cost.block_minimum\[57\]_reg]
+set minimum_58 [inst_named {u_cost.block_minimum[58]_reg}]
+set minimum_57 [inst_named {u_cost.block_minimum[57]_reg}]
 
-# The ranking signal and its tree, from result bit 27 back to the compare's carry-out.
+# The ranking signal and its tree, from result bit 27 back to the compare's carry-out. Polarity 1 is taken
+# against bit 27, which holds the ranking signal itself.
 set best_root [tree_root [pin_net $result_best D]]
 set best_tree [repeater_tree $best_root]
-if { [dict get $best_tree [pin_net $result_best D]] != 0 } {
-  utl::error FLW 903 "result bit 27 is not driven by the ranking signal's true polarity"
+set offset [dict get $best_tree [pin_net $result_best D]]
+dict for {net polarity} $best_tree {
+  dict set best_tree $net [expr {$polarity ^ $offset}]
 }
 
 # The valid bit of the last stage: the register's QN and the tree behind it. Polarity 1 is the true valid bit.
@@ -141,15 +144,65 @@ if { $error_net eq "" } {
 # meets the block-last flag instead and keeps the valid bit.
 set enable_pins [meeting_pins $valid_tree $best_tree]
 
-# Data inputs of the best-tag muxes: wherever a bit of tag_3 meets the ranking signal.
+# Every best-term pin must reach no register but the minimum and the best tag, which load together in 1.2, so
+# that no other register's enable is qualified.
+proc registers_reached { inst } {
+  set reached [dict create]
+  set seen [dict create $inst 1]
+  set pending [list $inst]
+  while { [llength $pending] > 0 && [dict size $seen] < 5000 } {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      if { [llength [[$iterm getNet] getBTerms]] > 0 } {
+        dict set reached port 1
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set next [$load getInst]
+        if { [$load isOutputSignal] || [dict exists $seen $next] } {
+          continue
+        }
+        dict set seen $next 1
+        if { [[$next getMaster] isSequential] || [[$next getMaster] isBlock] } {
+          dict set reached [$next getName] 1
+        } else {
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return [dict keys $reached]
+}
+proc check_reach { pins patterns } {
+  foreach pin $pins {
+    foreach register [registers_reached [[lindex $pin 0] getInst]] {
+      set allowed 0
+      foreach pattern $patterns {
+        if { [string match $pattern [string map {\\ ""} $register]] } {
+          set allowed 1
+        }
+      }
+      if { !$allowed } {
+        utl::error FLW 910 "[[[lindex $pin 0] getInst] getName] reaches $register, outside $patterns"
+      }
+    }
+  }
+}
+check_reach $enable_pins {{u_cost.block_minimum\[*\]_reg} {u_cost.best_tag\[*\]_reg}}
+
+# Data inputs of the reported best tag's muxes: wherever a bit of tag_3 meets the ranking signal. The best tag
+# register takes tag_3 on the qualified enable, as before.
 set tag_pins {}
 for {set bit 0} {$bit < 8} {incr bit} {
-  set tag_reg [inst_named u_cost.tag_3\[$bit\]_reg]
-  set best_tag_reg [inst_named u_cost.best_tag\[$bit\]_reg]
+  set tag_reg [inst_named "u_cost.tag_3\[$bit\]_reg"]
+  set best_tag_reg [inst_named "u_cost.best_tag\[$bit\]_reg"]
   set pins [meeting_pins [repeater_tree [pin_net $tag_reg QN]] $best_tree]
   if { [llength $pins] != 1 || [lindex $pins 0 1] != 1 } {
     utl::error FLW 905 "tag bit $bit meets the ranking signal at [llength $pins] pins, not at one true data input"
   }
+  check_reach $pins [list "result_data\\\[[expr {$bit + 8}]\\\]_reg"]
   lappend tag_pins [list $bit [lindex $pins 0 0] [pin_net $best_tag_reg QN] [pin_net $tag_reg QN]]
 }
 
@@ -222,14 +275,27 @@ proc mark { net } {
   }
 }
 
+# The spares and their tie nets are dont_touch, so that repair leaves them alone. The flag is lifted for the
+# edit and set again after it.
 proc attach { inst pin net } {
   set iterm [$inst findITerm $pin]
-  mark [$iterm getNet]
-  if { [$iterm getNet] ne "NULL" } {
+  set old [$iterm getNet]
+  set held {}
+  foreach object [list $inst $old $net] {
+    if { $object ne "NULL" && [$object isDoNotTouch] } {
+      $object setDoNotTouch false
+      lappend held $object
+    }
+  }
+  mark $old
+  if { $old ne "NULL" } {
     $iterm disconnect
   }
   $iterm connect $net
   mark $net
+  foreach object $held {
+    $object setDoNotTouch true
+  }
 }
 
 proc new_net { name } {
@@ -259,21 +325,86 @@ if { $route_mode eq "changed" } {
   global_route -start_incremental
 }
 
-# Qualified valid bit for the best term: valid & ~error, and its complement where the term takes valid_n.
+# Qualified valid bit for the best term: valid & ~error, and its complement where the term takes valid_n. A
+# buffer or inverter of the valid tree that feeds best terms alone keeps its loads and takes the qualified bit at
+# its input instead, so that its wires stay.
 set enable_point [centroid [lmap pin $enable_pins {[lindex $pin 0] getInst}]]
 set ranked_valid [spare_gate NOR2 $enable_point eco1_ranked_valid [list A [pin_net $valid_reg QN] B $error_net]]
 set ranked_valid_n ""
+set best_terms [dict create]
 foreach pin $enable_pins {
-  lassign $pin iterm polarity
-  if { $polarity == 1 } {
-    attach [$iterm getInst] [[$iterm getMTerm] getName] $ranked_valid
-  } else {
-    if { $ranked_valid_n eq "" } {
-      set ranked_valid_n [spare_gate INV $enable_point eco1_ranked_valid_n [list A $ranked_valid]]
+  dict set best_terms [lindex $pin 0] 1
+}
+
+# Loads of a net that keep it from feeding best terms alone: pins that are neither best terms nor repeaters
+# whose own nets feed best terms alone.
+proc blocking_loads { net } {
+  set blocking {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] || [dict exists $::best_terms $iterm] } {
+      continue
     }
-    attach [$iterm getInst] [[$iterm getMTerm] getName] $ranked_valid_n
+    set inst [$iterm getInst]
+    if { ![is_repeater $inst] || ![feeds_best_terms_only [pin_net $inst Y]] } {
+      lappend blocking $iterm
+    }
+  }
+  return $blocking
+}
+
+proc feeds_best_terms_only { net } {
+  return [expr {[llength [blocking_loads $net]] == 0 && [$net getITermCount] > 1}]
+}
+
+proc qualified_valid { polarity } {
+  if { $polarity == 1 } {
+    return $::ranked_valid
+  }
+  if { $::ranked_valid_n eq "" } {
+    set ::ranked_valid_n [spare_gate INV $::enable_point eco1_ranked_valid_n [list A $::ranked_valid]]
+  }
+  return $::ranked_valid_n
+}
+
+proc qualify { net polarity } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if { [dict exists $::best_terms $iterm] } {
+      attach $inst [[$iterm getMTerm] getName] [qualified_valid $polarity]
+    } elseif { [is_repeater $inst] } {
+      # A buffer whose other loads are one or two pins, such as the stage's clock gate, hands them up to its
+      # input net and then takes the qualified bit.
+      set out [pin_net $inst Y]
+      set blocking [blocking_loads $out]
+      if { ![is_inverter $inst] && [llength $blocking] in {1 2} && [$out getITermCount] > 8 } {
+        foreach other $blocking {
+          attach [$other getInst] [[$other getMTerm] getName] $net
+          lappend ::raised_loads [[$other getInst] getName]/[[$other getMTerm] getName]
+        }
+        set blocking {}
+      }
+      if { [llength $blocking] == 0 } {
+        attach $inst A [qualified_valid $polarity]
+        lappend ::qualified_repeaters [$inst getName]
+      } else {
+        qualify $out [expr {$polarity ^ [is_inverter $inst]}]
+      }
+    }
   }
 }
+set qualified_repeaters {}
+set raised_loads {}
+qualify [pin_net $valid_reg QN] 0
+set out [open $eco_reports/eco1_points.txt a]
+puts $out "repeaters of the valid tree that take the qualified bit: [join $qualified_repeaters {, }]"
+puts $out "loads moved up to the repeater's input net: [join $raised_loads {, }]"
+close $out
 
 # Result bit 27: ranking signal & ~error, from the complement net nearest the register.
 set result_point [center_of $result_best]
@@ -368,9 +499,12 @@ foreach name [lsort [dict keys $changed_nets]] {
 }
 close $out
 puts "ECO: [llength $spares_used] spares used, [dict size $changed_nets] nets changed"
+if { $route_mode eq "plan" } {
+  exit
+}
 
 # ROUTE
-# changed: only the changed nets lose their wires and get new guides by the incremental global route, and the
+# plan: the edits and their reports only, nothing written. changed: only the changed nets lose their wires and get new guides by the incremental global route, and the
 # router keeps every other wire. full: every signal wire is destroyed and the block is routed again from the
 # guides, as the 1.1 ECO does.
 set rerouted 0

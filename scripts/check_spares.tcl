@@ -5,6 +5,20 @@ read_db $spare_db
 set block [ord::get_db_block]
 set failures 0
 
+# Spares that an ECO has taken into use, one a line with the instance first. They are held to being used, and
+# every other spare to the rules of an unused one.
+set used_list [setting_from_env SPARES_USED ""]
+set listed [dict create]
+if { $used_list ne "" } {
+  set in [open $used_list]
+  foreach line [split [read $in] "\n"] {
+    if { [llength $line] > 0 } {
+      dict set listed [lindex $line 0] 1
+    }
+  }
+  close $in
+}
+
 proc report_check { name passed detail } {
   if { $passed } {
     puts [string trimright [format "PASS  %-24s %s" $name $detail]]
@@ -99,6 +113,8 @@ if { [dict size $groups] == 0 } {
   exit 1
 }
 
+set listed_seen {}
+set listed_idle {}
 set unplaced {}
 set untied {}
 set used {}
@@ -134,6 +150,28 @@ foreach group [lsort [dict keys $groups]] {
     lassign [center_of $inst] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
+
+    if { [dict exists $listed $name] } {
+      lappend listed_seen $name
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if { [$mterm getSigType] in {POWER GROUND} } {
+          continue
+        }
+        set net [$iterm getNet]
+        if { $net eq "NULL" } {
+          lappend listed_idle "$name/[$mterm getName] open"
+        } elseif { [$iterm isInputSignal] } {
+          set driver [driver_of $net]
+          if { $driver eq "" || [string match TIE* [[[$driver getInst] getMaster] getName]] } {
+            lappend listed_idle "$name/[$mterm getName] tied"
+          }
+        } elseif { [$iterm isOutputSignal] && [llength [$net getITerms]] < 2 && [llength [$net getBTerms]] == 0 } {
+          lappend listed_idle "$name/[$mterm getName] unloaded"
+        }
+      }
+      continue
+    }
 
     if { $kind eq "tie" } {
       incr ties
@@ -231,6 +269,11 @@ report_check "same cells in every group" [expr {[llength $odd] == 0}] [first_nam
 report_check "placed" [expr {[llength $unplaced] == 0}] "[llength $unplaced] not placed in the core [first_names $unplaced]"
 report_check "tied" [expr {[llength $untied] == 0}] "[llength $untied] inputs not on a spare tie [first_names $untied]"
 report_check "unused" [expr {[llength $used] == 0}] "[llength $used] outputs with loads [first_names $used]"
+if { $used_list ne "" } {
+  set missing [lmap name [dict keys $listed] {expr {$name in $listed_seen ? [continue] : $name}}]
+  report_check "used as listed" [expr {[llength $missing] == 0 && [llength $listed_idle] == 0}] \
+    "[llength $listed_seen] of [dict size $listed] listed spares in use, [llength $missing] not spares [first_names $missing], [llength $listed_idle] pins idle [first_names $listed_idle]"
+}
 report_check "ties" [expr {[llength $loose_ties] == 0}] "[llength $loose_ties] ties with other loads [first_names $loose_ties]"
 report_check "flops in scan" [expr {[llength $unchained] == 0}] \
   "[llength $unchained] flops off their clock, scan_en or chain [first_names $unchained]"
