@@ -235,6 +235,22 @@ The base layers carry spare cells, so that a later logic change can be made in m
 
 That is 24 cells a group and 1,392 in all, 1.6% of the cell count, inside the usual 1 to 2%. Every input of a spare is tied low through a tie cell of its group and every output is open. The combinational spares and the ties are ``dont_touch``, so repair leaves them alone. The spare flops are scan flops like all others: D is tied, SE comes from the ``scan_en`` tree and CLK from the clock port's net before the tree is built, so the tree balances them, and the stitching stage puts them into the chains of their own clock (116 on ``core_clk``, 58 on ``cfg_clk``). A flop with SE tied would capture D during shift and break its chain, and one left off the chains would be a register outside full scan once a change used it (design review DR16). The names say what each cell is (``spare_g07_nand_1``, ``spare_g07_flop_cfg_clk_0``). ``make check-spares`` lists every group with its place and cells, and checks on the final database that every spare is placed, tied and unused, that the spare flops are on their clock, ``scan_en`` and a chain, and the reach of the grid.
 
+Metal-only change of release 1.2
+--------------------------------
+
+Release 1.2 takes candidates with a stream error out of the ranking of their block (*Interface of rdo_estimator*, section Ranking). It is made on the released 1.1 layout with spare cells and signal wires alone. The 1.1 RTL, bench and model stay frozen, and the change to them is a patch under ``eco/`` that make applies to a copy in ``build/eco1/src/``.
+
+In the cost stage the ranking signal (``best_so_far``) is the carry-out of the compare against the block minimum, and the late net of the stage. The change leaves it alone wherever it can and qualifies the early inputs instead, which are flop outputs (design review DR21 and DR22):
+
+- The best term of the minimum's enable takes the valid bit qualified by the error flag (``valid & ~error``, one spare NOR2 on the valid and error flops). Synthesis spread that term over 35 gates of the minimum's input logic and over the best-tag register's load, so the qualified bit replaces the valid bit at every gate where it meets the ranking signal. A buffer of the valid tree that feeds such gates alone takes the qualified bit at its input and keeps its loads. The restart after the block's last result keeps the plain valid bit.
+- The best-tag register loads with the minimum. While no error-free candidate has ranked, every candidate ranks best and reports its own tag, so the register is never read before it loads. The patched RTL says the same (``best_tag`` loads ``tag_3`` when ``valid & ~error & best_so_far``).
+- The reported best tag (result bits 15:8) takes ``error & ~none_yet ? best_tag : tag_3`` in place of ``tag_3`` at the data input of its mux, one spare mux a bit. ``none_yet`` is bits 58 and 57 of the minimum both set, which happens only at its restart value, since every reachable cost lies below 2^58 + 2^38. So the change needs no new state.
+- Result bit 27 is the only load of the ranking signal that changes: a spare NOR2 takes its complement and the error flag.
+
+The stage script (``flow/eco1.tcl``) finds each of these points by query on the 1.1 final database: the ranking signal's buffer tree from bit 27 back to the compare, the valid bit's tree from its register, the gates where the two meet, and the tag muxes where ``tag_3`` meets the ranking signal. It checks that each qualified gate reaches no register but the minimum and the best tag, and each mux no register but its result bit. It takes the nearest unused spare of each kind, moves its inputs off the tie cells and lifts ``dont_touch`` only for the edit. A mux is built from whichever spare form lies nearest its data pin: ``AOI22`` or ``OAI22`` alone, or ``OAI21``, ``AOI21`` or ``AO22`` with a second gate.
+
+Only the nets that gain or lose a pin are rerouted, the spares' tie nets among them. Their wires are destroyed, an incremental global route gives them new guides, and the detailed router routes them with every other wire in place. Where it stops on a pin of an untouched net that has no access point left (DRT-1231), the stage runs again with that net rerouted too. The layers from M1 to M7 and their vias may change, and no cell is added, removed, resized or moved.
+
 Timing budgets
 --------------
 

@@ -9,14 +9,16 @@ ECO1_CONFIG := signoff/rdo_estimator_eco1.toml
 
 .PHONY: eco1-src eco1-model-check eco1-cases-check eco1-sim eco1-signoff-ci
 
+# Each call patches a folder of its own, so that two makes at once do not meet.
 eco1-src:
-	@rm -rf $(ECO1_SRC).new && mkdir -p $(ECO1_SRC).new/tests
-	@cp -r rtl tb model $(ECO1_SRC).new/ && cp -r tests/cases $(ECO1_SRC).new/tests/
-	@for patch_file in $(ECO1_PATCHES); do \
-	  patch -p1 -s -N -d $(ECO1_SRC).new < $$patch_file || { echo "patch $$patch_file does not apply"; exit 1; }; \
-	done
-	@find $(ECO1_SRC).new -name '*.orig' -o -name '*.rej' | grep . && { echo "patch left .orig or .rej files"; exit 1; } || true
-	@rm -rf $(ECO1_SRC) && mv $(ECO1_SRC).new $(ECO1_SRC)
+	@mkdir -p $(ECO1_DIR); copy=$$(mktemp -d $(ECO1_DIR)/src.XXXXXX); mkdir -p $$copy/tests; \
+	cp -r rtl tb model $$copy/ && cp -r tests/cases $$copy/tests/ || exit 1; \
+	for patch_file in $(ECO1_PATCHES); do \
+	  patch -p1 -s -N -d $$copy < $$patch_file || { echo "patch $$patch_file does not apply"; exit 1; }; \
+	done; \
+	if find $$copy -name '*.orig' -o -name '*.rej' | grep -q .; then echo "patch left .orig or .rej files"; exit 1; fi; \
+	if [ -d $(ECO1_SRC) ] && diff -r -q $$copy $(ECO1_SRC) >/dev/null; then rm -rf $$copy; \
+	else rm -rf $(ECO1_SRC).old; [ ! -d $(ECO1_SRC) ] || mv $(ECO1_SRC) $(ECO1_SRC).old; mv $$copy $(ECO1_SRC); rm -rf $(ECO1_SRC).old; fi
 	@echo "eco1 sources in $(ECO1_SRC) ($(words $(ECO1_PATCHES)) patches)"
 
 # MODEL AND CASES
@@ -79,22 +81,33 @@ eco1-synth: $(ECO1_SYNTH)/1_scan.v
 ECO1_FLOW := $(ECO1_DIR)/flow
 ECO1_ROUTE ?= changed
 ECO1_ENV = PNR_RESULTS_DIR=$(PNR_DIR) ECO1_RESULTS_DIR=$(ECO1_FLOW) ECO1_ROUTE=$(ECO1_ROUTE)
-ECO1_INPUTS = flow/eco1.tcl flow/pnr_settings.tcl flow/eco1.mk $(PNR_DIR)/6_final.odb
+ECO1_INPUTS = flow/eco1.tcl flow/pnr_settings.tcl $(PNR_DIR)/6_final.odb
 
 $(ECO1_FLOW)/stamps/eco1.hash: pnr_force $(ECO1_INPUTS)
 	@mkdir -p $(@D)
 	@{ sha256sum $(ECO1_INPUTS); echo "threads $(ROUTE_THREADS) route $(ECO1_ROUTE)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The base's rules make the GDS and views with the ECO's folder as their flow folder, and this rule is then left
+# out, since they never make the ECO's database.
+ifneq ($(PNR_DIR),$(ECO1_FLOW))
 $(ECO1_FLOW)/6_final.odb: $(ECO1_FLOW)/stamps/eco1.hash
 	$(MAKE) --no-print-directory digests digests-check
 	@mkdir -p $(ECO1_FLOW)/logs $(ECO1_FLOW)/reports
 	cp $(PNR_DIR)/reports/scan_chains.txt $(PNR_DIR)/reports/5_1_overflow.txt $(ECO1_FLOW)/reports/
 	@echo "pnr: eco1"
-	@start=$$(date +%s); \
-	$(ECO1_ENV) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/eco1.tcl > $(ECO1_FLOW)/logs/eco1.log 2>&1 \
-	  || { tail -30 $(ECO1_FLOW)/logs/eco1.log; exit 1; }; \
+	@rm -f $(ECO1_FLOW)/reports/access_pins.txt; start=$$(date +%s); \
+	for round in 1 2 3 4; do \
+	  $(ECO1_ENV) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/eco1.tcl > $(ECO1_FLOW)/logs/eco1.log 2>&1; \
+	  status=$$?; cp $(ECO1_FLOW)/logs/eco1.log $(ECO1_FLOW)/logs/eco1_round$$round.log; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO1_FLOW)/logs/eco1.log | head -1); \
+	  [ $$status -eq 3 ] && [ -n "$$pin" ] || break; \
+	  echo "eco1 round $$round: $$pin has no access point, routed again with its net"; \
+	  echo "$$pin" >> $(ECO1_FLOW)/reports/access_pins.txt; \
+	done; \
+	[ $$status -eq 0 ] || { tail -30 $(ECO1_FLOW)/logs/eco1.log; exit 1; }; \
 	echo "eco1 $$(( $$(date +%s) - start )) s" | tee -a $(ECO1_FLOW)/logs/eco1.log
+endif
 
 # The GDS, the picture and the hand-off views of 1.2 come from the ECO's database by the base's own rules, with
 # the ECO's folder as the flow folder. Its final database is made here and never by those rules.
@@ -125,7 +138,7 @@ eco1-paths-before:
 	  || { tail -20 $(ECO1_FLOW)/logs/eco1_paths_before.log; exit 1; }
 	cat $(ECO1_FLOW)/reports/eco1_paths_before.txt | head -12
 
-eco1-paths-after: eco1
+eco1-paths-after:
 	$(PNR_ENV) PATHS_DB=$(ECO1_FLOW)/6_final.odb PATHS_REPORT=$(ECO1_FLOW)/reports/eco1_paths_after.txt \
 	  $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) scripts/eco1_paths.tcl > $(ECO1_FLOW)/logs/eco1_paths_after.log 2>&1 \
 	  || { tail -20 $(ECO1_FLOW)/logs/eco1_paths_after.log; exit 1; }

@@ -504,11 +504,30 @@ if { $route_mode eq "plan" } {
 }
 
 # ROUTE
-# plan: the edits and their reports only, nothing written. changed: only the changed nets lose their wires and get new guides by the incremental global route, and the
-# router keeps every other wire. full: every signal wire is destroyed and the block is routed again from the
-# guides, as the 1.1 ECO does.
+# plan: the edits and their reports only, nothing written. changed: only the changed nets lose their wires and
+# get new guides by the incremental global route, and the router keeps every other wire. full: every signal wire
+# is destroyed and the block is routed again from the guides, as the 1.1 ECO does.
+#
+# With the other wires in place, the router can find a pin of an untouched net without an access point
+# (DRT-1231) and stop. That pin's net is then rerouted too: its wire is destroyed and it is routed from its
+# guides. The pins below were found so in R23, and the make rule runs the stage again with any other pin that a
+# route names, from reports/access_pins.txt.
+set access_pins {_137054_/Y}
+set access_file $eco_reports/access_pins.txt
+if { [file exists $access_file] } {
+  set in [open $access_file]
+  lappend access_pins {*}[read $in]
+  close $in
+}
 set rerouted 0
 if { $route_mode eq "changed" } {
+  foreach pin_name [lsort -unique $access_pins] {
+    set inst [$block findInst [file dirname $pin_name]]
+    if { $inst eq "NULL" || [$inst findITerm [file tail $pin_name]] eq "NULL" } {
+      utl::error FLW 911 "no pin $pin_name to reroute for its access"
+    }
+    mark [pin_net $inst [file tail $pin_name]]
+  }
   dict for {name net} $changed_nets {
     if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
@@ -527,7 +546,10 @@ if { $route_mode eq "changed" } {
 puts "ECO: wires of $rerouted nets destroyed ($route_mode)"
 set_routing_layers -signal M1-$top_signal_layer -clock $clock_layers
 set route_start [clock seconds]
-detailed_route -output_drc $eco_reports/eco1_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+if { [catch {detailed_route -output_drc $eco_reports/eco1_route_drc.rpt -drc_report_iter_step 5 -verbose 1}] } {
+  puts "ECO route stopped"
+  exit 3
+}
 set violations [drt::detailed_route_num_drvs]
 set route_seconds [expr {[clock seconds] - $route_start}]
 puts "ECO route: $violations violations after $route_seconds s"
@@ -551,7 +573,8 @@ check_antennas -report_file $eco_reports/eco1_antenna.rpt
 
 set out [open $eco_reports/eco1.rpt w]
 puts $out "route $route_mode: $rerouted nets rerouted, $violations violations, $route_seconds s"
-puts $out "spares used [llength $spares_used], nets changed [dict size $changed_nets]"
+puts $out "spares used [llength $spares_used], nets changed [dict size $changed_nets], pins rerouted for access:\
+  [join [lsort -unique $access_pins] {, }]"
 puts $out "ECO in all [expr {[clock seconds] - $eco_start}] s"
 close $out
 

@@ -92,8 +92,13 @@ Keep `build/` as a link to a folder outside the checkout.
     make digests-check      # those digests against the released base (runs/release_digests.txt)
     make decap-droop        # decap capacitance and droop estimate by region, from sign-off's power run
     make reroute-probe      # the ECO's full reroute on the final database, with no repair
+    make eco1-sim           # release 1.2: patched bench on the patched RTL (sources in build/eco1/src)
+    make eco1-synth         # release 1.2: synthesis and scan flops of the patched RTL
+    make eco1               # release 1.2: the metal-only ECO on the 1.1 final database, after digests-check
+    make eco1-views         # release 1.2: GDS and hand-off views in build/eco1/flow/views
+    make eco1-paths-before eco1-paths-after   # slack of the changed paths before and after the ECO
     make test               # what CI runs
 
-`make test` is the test command. It runs the model's self-test, the case comparison, `signoff run --only lock,design,bench,mutants,coverage`, the four-state check, the flow through global placement (which stops on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan target check, once on the real database and once on a copy with a turned SRAM, which it must reject.
+`make test` is the test command. It runs the model's self-test, the case comparison, `signoff run --only lock,design,bench,mutants,coverage`, the four-state check, the same four for release 1.2 on its patched copy (`signoff/rdo_estimator_eco1.toml`), the flow through global placement (which stops on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan target check, once on the real database and once on a copy with a turned SRAM, which it must reject.
 
 CI (`.ci/run`) installs what it needs, runs with an empty HOME and calls `make -j 4 test`. It places at the flow's own thread count, so its placed database is the build's (the same MD5 as the release build's `3_1_global_place.odb`, R18 at 473453a). The project's CI passed in 1,132 s (18 min 52 s) on the landing of 6fd9dd8, inside the 20 minutes that CI aims at.
