@@ -10,11 +10,12 @@ odb = "build/eco1/flow/6_final.odb"
 gds = "build/eco1/flow/6_final.gds"
 
 # METAL-ONLY CHANGE
-# Only spare cells and signal wires change. The logic is not frozen, since the ranking rule changes.
+# Only spare cells and the signal wires on M1 to M7 and V1 to V6 change, so the layers held are the supply
+# layers above them. The logic is not frozen, since the ranking rule changes.
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+layers = ["V7", "M8", "V8", "M9"]
 reason = "release 1.2 takes errored candidates out of the ranking with spare cells and signal wires alone"
 
 [[goal]]
