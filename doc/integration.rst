@@ -319,6 +319,15 @@ C model
 
 The C model under ``model/`` (C99, gcc) is the bit-exact reference for every result word. ``make model`` builds the case generator ``rdo_gen`` and the self-test ``rdo_check`` into ``build/model/``, ``make model-check`` runs the self-test, and ``make cases`` writes the stimulus and expected results that the testbench replays. A program includes ``rdo_model.h``, mirrors each AXI4-Lite write with ``rdo_config_write`` and feeds beats to ``rdo_stream_beat``, which returns 1 with the packed result word when a candidate closes. It can predict the result stream in an SoC testbench or in a model of the mode-decision block.
 
+Release 1.2
+-----------
+
+Release 1.2 changes one rule: a candidate whose result carries the error flag (bit 29) no longer ranks. Its bit 27 is clear, it moves neither the block's minimum nor the best tag of later results, and while no error-free candidate of the block has been returned, a result's best tag is its own tag (*Interface of rdo_estimator*, section Ranking). Nothing else at the ports changes. Mode decision that takes the best tag of a block's last result no longer gets a malformed candidate, and bit 27 of an error-free candidate is now set even when an earlier errored one was cheaper.
+
+The change is made in metal on the 1.1 layout. Every cell keeps its place and size, 17 spare cells are connected, and only the 58 rerouted signal nets differ, on M1 to M6 (run R23). The pin map, the LEF and the supply grid are those of 1.1. The views of 1.2 are made by ``make eco1-views`` into ``build/eco1/flow/views/`` and follow the table above. ``views/eco1/`` holds their LEF and Liberty models, and the C model in the views is the patched one, which the integrator must use with 1.2 (it gives different results from 1.1's for errored candidates). The Liberty models of 1.2 differ from 1.1's by at most 2.8 ps at SS and 1.3 ps at FF, on ``m_axis_res_tdata[21]``, since the rerouted nets couple to the wires around them. No port arc changes otherwise, and the port budgets are unchanged.
+
+The build of each release stays available. Release 1.1 is built by ``make gds views`` and signed off by ``signoff/rdo_estimator.toml``. Release 1.2 is built on top of it by ``make eco1-views`` and signed off by ``signoff/rdo_estimator_eco1.toml``. The README names the commit of each.
+
 Open items
 ----------
 

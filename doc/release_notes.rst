@@ -127,6 +127,7 @@ Files
 - ``constraints/``: SDC for the ``func`` and ``shift`` modes and the flow's SDC.
 - ``flow/``: synthesis settings and script, scan-flop replacement, and the floorplan, pin, macro, tap, power-grid, placement, spare-cell, scan-stitching, clock-tree, decap, routing, ECO, fill, GDS and hand-off view stages.
 - ``scripts/``: our own checks (floorplan and scan targets, overflow, clock insertion and skew, scan shift simulation, SLVT share, final database, spare cells, view readback) and the scripts that make their bad inputs. Also the layer capacitance fit, the pin map, the stage digests, the decap capacitance table (ngspice) and droop estimate, the reroute probe and the hold-buffer report.
-- ``views/``: the committed LEF and Liberty models of the hand-off, with notes on every view.
-- ``signoff/``: the sign-off configuration, the locked limits and the pending list.
+- ``eco/``: the patches of release 1.2 against the frozen RTL, testbench, C model and cases, which ``make eco1-src`` applies to a copy in ``build/eco1/src/``. ``designs/``: the design description of that copy for sign-off. ``flow/eco1.mk``, ``flow/eco1_config.mk`` and ``flow/eco1.tcl``: its synthesis, the metal-only ECO stage and its views and checks.
+- ``views/``: the committed LEF and Liberty models of the hand-off, with notes on every view, and those of release 1.2 under ``views/eco1/``.
+- ``signoff/``: the sign-off configurations of 1.1 (``rdo_estimator``) and 1.2 (``rdo_estimator_eco1``), their locked limits and the pending list.
 - ``runs/``: the table of runs, a record of each run that decided something, short report excerpts and ``signoff.csv``, the figures of the last recorded sign-off run.

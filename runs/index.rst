@@ -276,3 +276,13 @@ Each row is one flow run. Timing is at SS with the func SDC. Area is the standar
      - 0 judged
      - 11,951
      - r22_release_1_1_check
+   * - R23
+     - 1e91092 and 42698b1, final database of the 1.1 base (built at 3a8625b)
+     - the metal-only ECO of 1.2: 58 nets rerouted, no cell added, moved or resized
+     - +13.0 on the minimum, +78.3 on bit 27 (flow extraction, the changed paths only)
+     - not run
+     - +28.8 (FF, the changed paths only)
+     - not run
+     - 0 router violations
+     - 11,951
+     - r23_eco1_metal_only
