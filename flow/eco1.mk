@@ -187,8 +187,9 @@ ECO1_MODEL_CHECK = $(ECO1_FLOW)/views_check_model
 
 eco1-views-check-model:
 	@mkdir -p $(ECO1_MODEL_CHECK)
-	$(CC) -O2 -std=c99 -Wall -Wextra -Werror -I$(ECO1_VIEWS_MODEL_DIR) -o $(ECO1_MODEL_CHECK)/views_model_use \
-	  scripts/check_views_model.c $(ECO1_VIEWS_MODEL_DIR)/rdo_model.c
+	@$(CC) -O2 -std=c99 -Wall -Wextra -Werror -I$(ECO1_VIEWS_MODEL_DIR) -o $(ECO1_MODEL_CHECK)/views_model_use \
+	  scripts/check_views_model.c $(ECO1_VIEWS_MODEL_DIR)/rdo_model.c \
+	  || { echo "FAIL  C model view: the use in views/README.md does not compile"; exit 1; }
 	@for case in mixed errors; do \
 	  cases=$(ECO1_SRC)/tests/cases/$$case; \
 	  $(ECO1_MODEL_CHECK)/views_model_use $$cases.cfg.hex $$cases.beats.hex > $(ECO1_MODEL_CHECK)/model_$$case.txt || exit 1; \

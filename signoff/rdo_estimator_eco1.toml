@@ -131,7 +131,7 @@ says = "FAIL  M3 overflow 17"
 
 [[fault]]
 name = "model_view_of_1_1"
-build = "cp model/rdo_model.c build/eco1/flow/views/model/rdo_model.c"
+build = "cp model/rdo_model.c model/rdo_model.h build/eco1/flow/views/model/"
 command = "make eco1-views-check-model"
 says = "FAIL  C model view"
 
