@@ -331,6 +331,8 @@ The build of each release stays available. Release 1.1 is built by ``make gds vi
 Open items
 ----------
 
+State of release 1.2 at run R24: **signed off**. Both configurations gave SIGNOFF PASS on the release build, and ``signoff run --release`` of 1.2 passed too. Its worst setup (+2.7 ps at SS) and hold (+6.0 ps at FF) paths are those of 1.1, and everything below holds for 1.2 as for 1.1.
+
 State of release 1.1 at run R20: **signed off**. ``make signoff`` of the release build gave SIGNOFF PASS, with setup +2.7 ps at SS, hold +6.0 ps at FF, no slew or capacitance miss, DRC and LVS clean, and every port register within its window (the farthest, ``u_result_queue.g_entry[1].word[107]_reg``, which drives ``scan_out[0]``, 33.1 ps after the ``core_clk`` mean at SS against 47 ps). A clean build on another machine (R22) gave the same figures and the same database at every stage. What remains open for the parent:
 
 - The decaps hold the block's own supply noise. Our estimate of the droop in one cycle, with no charge from the grid, is 72 mV for the block and 155 mV over the lanes and the reduction tree (R20). No dynamic drop analysis has been run.

@@ -6,7 +6,14 @@ Release notes of rdo_estimator
 Release 1.2
 -----------
 
-Release 1.2 is a metal-only change on the 1.1 layout that takes candidates with a stream error out of the ranking of their block. Its plan was reviewed before work began (*Design review*, DR20 to DR24). It is not yet released.
+The build commit is 643e123, at which the release build ran its ``make signoff``, and the commit that adds run R24 holds its records. Release 1.2 takes candidates with a stream error out of the ranking of their block (*Interface of rdo_estimator*, section Ranking). It is a metal-only change on the released 1.1 layout, whose plan was reviewed before work began (*Design review*, DR20 to DR24):
+
+- The patched RTL, bench, C model and cases are patches under ``eco/`` that make applies to a copy. The frozen 1.1 sources and scripts stay as they were, so ``make gds views`` still builds 1.1 and ``signoff/rdo_estimator.toml`` still signs it off.
+- The ECO stage (``flow/eco1.tcl``, ``make eco1``) starts only when every stage of the 1.1 base equals the released one. It connects 17 spare cells, changes 57 nets and reroutes them, and one more whose pin lost its access point, with every other wire in place (R23). No cell is added, removed, resized or moved.
+- ``signoff/rdo_estimator_eco1.toml`` signs the change off with the same locked limits, the patched RTL's synthesis as its reference netlist and a frozen table that keeps ports, clock tree, placement, base layers, pins, pin order, outline and the layers from V7 to M9.
+- The spare check takes the ECO's list of used spares and holds the others to the 1.1 rules. The views of 1.2 come from the ECO's database (``make eco1-views``), and ``views/eco1/`` holds their LEF and Liberty models.
+
+Release 1.2 is signed off. In a fresh clone the 1.1 base was built from an empty folder, and ``make signoff SIGNOFF_FLAGS=--record`` at 643e123 gave SIGNOFF PASS for ``rdo_estimator`` and for ``rdo_estimator_eco1`` (run R24), and ``signoff run --release`` of ``rdo_estimator_eco1`` on the same build gave SIGNOFF PASS with 32 checks passed. Every own check of both releases passed. A first run at 61c98f8 failed one fault of the 1.2 configuration, whose check printed no FAIL line when the planted model did not compile, and 643e123 fixed the check. The ECO's database has the same content digest in the development and the release build (``runs/release_1_2_digests.txt``, ``make eco1-digests eco1-digests-check``).
 
 Release 1.1
 -----------

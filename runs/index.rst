@@ -286,3 +286,13 @@ Each row is one flow run. Timing is at SS with the func SDC. Area is the standar
      - 0 router violations
      - 11,951
      - r23_eco1_metal_only
+   * - R24
+     - 643e123 (fresh clone; 1.1 base built at 3a8625b from an empty folder, ECO and views at 61c98f8)
+     - release 1.2: make signoff of both configurations, SIGNOFF PASS for each, and --release of 1.2, SIGNOFF PASS
+     - +2.7 (sign-off, extracted, both)
+     - 0
+     - +6.0 (FF, both)
+     - 0
+     - 0 judged
+     - 11,951
+     - r24_release_1_2

@@ -99,3 +99,4 @@ Not done here
 - No hold buffer was placed, since no path lost hold.
 - The trial and the two rounds ran in the development build; the release build ran the stage once more from its own copy of the base (R24).
 - The flow's extraction is not sign-off's, and the figures above are the flow's.
+- A sign-off run of the development build (``--out`` of its own, not recorded) failed ``equiv`` on the eight best-tag registers, because its synthesis of the patched RTL was older than the change that loads ``best_tag`` with the minimum. ``make signoff`` makes that synthesis first, and the release build's run passed ``equiv`` (R24). The same run failed the fault ``model_view_of_1_1`` as R24's first run did, and ``record``, since ``runs/signoff.csv`` had no figures of 1.2 yet. Its other 29 checks passed.

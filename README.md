@@ -2,7 +2,7 @@
 
 `rdo_estimator` is the transform-domain rate-distortion cost estimator of an HEVC/VVC encoder pipe. It takes candidate transform units (4x4 to 32x32, signed 16-bit coefficients) on a 128-bit AXI4-Stream port, quantizes them in eight parallel lanes, sums distortion and rate, and returns one 128-bit cost result per candidate, flagging the cheapest of each block. It is one flat ASAP7 block of 267.30 x 135.00 um with eight `fakeram_256x64` SRAMs, a 1.0625 GHz core clock and a 531.25 MHz AXI4-Lite configuration clock, hardened with OpenROAD-flow-scripts synthesis and our own OpenROAD Tcl stages, and handed off as GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and a C model.
 
-![routed layout of the final database, run R20](runs/r20_routed.png)
+![routed layout of the release 1.2 database, run R23](runs/r23_routed.png)
 
 ## Releases
 
@@ -10,7 +10,7 @@
 |---|---|---|---|
 | 1.0 | 3b7c9d5 | f5b0a4e | Signed off only as run R14's staged build. A clean build fails `rebuilt` (R15). |
 | 1.1 | **5b51c84** | **88663f8** | **Signed off** in R20. The release check R22 on another machine gave SIGNOFF PASS at 3a8625b. |
-| 1.2 | not yet | not yet | In work, a metal-only change on the 1.1 layout that takes errored candidates out of the ranking. Not yet released. |
+| 1.2 | **643e123** | the commit that adds R24 | **Signed off** in R24. A metal-only change on the 1.1 layout that takes errored candidates out of the ranking: 17 spare cells connected, 58 nets rerouted, no cell added, removed, resized or moved. |
 
 The history of each release and the build flow are in *Release notes of rdo_estimator*. Every run named R01 and on has a record beside the table of runs under `runs/`.
 
@@ -47,6 +47,22 @@ Figures are from run R20, the release build of 5b51c84 from an empty folder and 
 
 Figures that rest on the SRAM's typical-only timing view are estimates: every arc through an SRAM, the SRAM input hold, power and drop. The droop figures are estimates of our own script, since no dynamic drop analysis runs here.
 
+### Release 1.2
+
+Figures are from run R24, `make signoff SIGNOFF_FLAGS=--record` at 643e123 in a clean checkout, on a 1.1 base built there from an empty folder, with `signoff run --release` of `signoff/rdo_estimator_eco1.toml` on the same build, unless the row names another run. Every limit of 1.1 holds for 1.2 as well, and rows that 1.2 does not change keep their 1.1 figures.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| sign-off verdict, 1.2 (`rdo_estimator_eco1`) | SIGNOFF PASS | **SIGNOFF PASS**, pending list empty; `--release` on the same build: **SIGNOFF PASS**, 32 passed | R24, 643e123 |
+| sign-off verdict, 1.1 on the same build | SIGNOFF PASS | **SIGNOFF PASS** | R24, 643e123 |
+| metal-only change (`frozen`, goals) | no cell added, removed, resized or moved; ports, clock tree, placement, base layers, pins, pin order, outline, V7 to M9 unchanged | 0 added, 0 removed, 0 resized, 0 moved, 58 nets rerouted, every frozen item passed | R24, 643e123 |
+| setup at SS, hold at FF | met | +2.7 ps and +6.0 ps, the same worst paths as 1.1; the paths through the ranking signal keep +13.0 ps of setup at SS at the flow's extraction (R23) | R24, 643e123 |
+| bench on the patched RTL, gate-level runs | all pass | 12 runs, every one on the RTL, the patched synthesis and the ECO's netlist; 128 cycles per 32x32 candidate, latency 17 | R24, 643e123 |
+| mutants on the patched RTL, coverage | 26 of 30 and 14 of 20; 90% | 100% and 100% caught; 99.65% lines, 99.55% branches | R24, 643e123 |
+| equivalence | proved | the ECO's netlist against the patched RTL's synthesis (76,783 cells), and against the patched RTL | R24, 643e123 |
+| DRC, LVS, IR, power | as 1.1 | 0 judged DRC violations, LVS pass, 0.87% drop on VDD, 86.04 mW | R24, 643e123 |
+| repeatable ECO (own digest) | equal | the release build's ECO database equals the development build's (`runs/release_1_2_digests.txt`) | R23, R24 |
+
 ## Open
 
 The pending list is empty. These are limits of release 1.1, and misses of the project's own aims:
@@ -59,7 +75,8 @@ The pending list is empty. These are limits of release 1.1, and misses of the pr
 - The decaps halve the droop estimate, but the lanes and the reduction tree, which draw more than half of the logic's charge, hold only 32 pF of the 208.2 pF, and their one-cycle estimate stays at 155 mV (R20, 5510a44). No dynamic drop analysis runs here, so the droop figures are our own estimates. A later release recovers this on new base layers, and release 1.2 does not change the decaps.
 - About 11.0% of the standard cells are hold buffers (9,765), and two thirds of them sit on scan shift paths from one flop's QN to the next flop's SI (R20, 5510a44). The ECO keeps its 10 ps hold margin for its full reroute, which added 3,319 of them, because the next release's metal-only change cannot add buffers. A smaller margin on scan inputs alone would save most of the ECO's. A later release recovers them on new base layers, and release 1.2 does not change them.
 - The ECO's full reroute, run once more with no repair on the released final database (R21, 5510a44), moved setup by -3.7 to +6.0 ps, hold by -5.3 to +2.3 ps and slew by -10.6 to +3.0 ps at the flops' and SRAMs' inputs, with setup WNS going from +2.7 to +2.8 ps and hold WNS staying at +6.0 ps. A metal-only change on these base layers goes through the same reroute, and a 5.3 ps hold loss on a path at the worst hold slack would leave 0.7 ps, so such a change must check the worst hold paths after its route. It is one sample (R19 on R18's base, at eb4f0b2, gave -3.2 to +5.5 ps of setup and -1.6 to +1.7 ps of hold).
-- The ECO routes the whole block again after its repair, because routing only the changed nets either lost the router's patches or routed every net over the old wires (R12, R13).
+- The 1.1 ECO (stage 5_3) routes the whole block again after its repair, because routing only the changed nets either lost the router's patches or routed every net over the old wires (R12, R13). The metal-only ECO of 1.2 routes only its 58 changed nets with every other wire in place (R23). The router stopped once on a pin of an untouched net that had no access point left (DRT-1231), and that net is rerouted with the change. Routing only the changed nets after a repair that adds thousands of buffers has not been tried again.
+- The release build of 1.2 ran `make signoff` twice in its clone. The first run, at 61c98f8, failed one item of `faults` (the 1.1 C model planted in the 1.2 views did not compile against the 1.2 header, so the check printed no FAIL line). 643e123 fixed the check and its fault, which are not inputs of any stage, and the second run rebuilt nothing before the sign-off runs (R24).
 - `signoff run --only rtl` proves all but 669 of 32,779 compare points (R20, 5510a44). The lanes' partial products rest on 20,000 random cycles, and nine scan-network window bits behind the registers that synthesis removed never changed in them.
 - The block has about 1.7 times the planned cell count at `LANES` = 8 (R01, 98e1199). Fewer lanes would miss the throughput limit, so the planned size was corrected.
 - A stream whose candidate boundaries do not fall on the set hand-over can lose cycles (*Design review*, section Known limits).
