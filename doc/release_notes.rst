@@ -6,7 +6,7 @@ Release notes of rdo_estimator
 Release 1.2
 -----------
 
-The build commit is 643e123, at which the release build ran its ``make signoff``, and the commit that adds run R24 holds its records. Release 1.2 takes candidates with a stream error out of the ranking of their block (*Interface of rdo_estimator*, section Ranking). It is a metal-only change on the released 1.1 layout, whose plan was reviewed before work began (*Design review*, DR20 to DR24):
+The build commit is 643e123, at which the release build ran its ``make signoff``, and 97ba7b4 holds the records of run R24. The two have the same build inputs. Release 1.2 takes candidates with a stream error out of the ranking of their block (*Interface of rdo_estimator*, section Ranking). It is a metal-only change on the released 1.1 layout, whose plan was reviewed before work began (*Design review*, DR20 to DR24):
 
 - The patched RTL, bench, C model and cases are patches under ``eco/`` that make applies to a copy. The frozen 1.1 sources and scripts stay as they were, so ``make gds views`` still builds 1.1 and ``signoff/rdo_estimator.toml`` still signs it off.
 - The ECO stage (``flow/eco1.tcl``, ``make eco1``) starts only when every stage of the 1.1 base equals the released one. It connects 17 spare cells, changes 57 nets and reroutes them, and one more whose pin lost its access point, with every other wire in place (R23). No cell is added, removed, resized or moved.

@@ -10,7 +10,7 @@
 |---|---|---|---|
 | 1.0 | 3b7c9d5 | f5b0a4e | Signed off only as run R14's staged build. A clean build fails `rebuilt` (R15). |
 | 1.1 | **5b51c84** | **88663f8** | **Signed off** in R20. The release check R22 on another machine gave SIGNOFF PASS at 3a8625b. |
-| 1.2 | **643e123** | the commit that adds R24 | **Signed off** in R24. A metal-only change on the 1.1 layout that takes errored candidates out of the ranking: 17 spare cells connected, 58 nets rerouted, no cell added, removed, resized or moved. |
+| 1.2 | **643e123** | **97ba7b4** | **Signed off** in R24. A metal-only change on the 1.1 layout that takes errored candidates out of the ranking: 17 spare cells connected, 58 nets rerouted, no cell added, removed, resized or moved. |
 
 The history of each release and the build flow are in *Release notes of rdo_estimator*. Every run named R01 and on has a record beside the table of runs under `runs/`.
 
