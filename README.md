@@ -43,7 +43,7 @@ Figures are from run R20, the release build of 5b51c84 from an empty folder and 
 | clock insertion and skew (own script, extracted) | recorded | core_clk 399.1 ps mean, 92.1 ps skew at SS (245.2 and 58.4 at FF); cfg_clk 397.9 and 67.5 ps at SS; SRAM clocks +39.7 ps off the register mean at SS | R20, 5510a44 |
 | port registers and clock-pin slew (sign-off, TT) | 5% of the period, 60 ps | port skew 24.3 ps at TT and 33.1 ps at SS against 47.05 ps; clock-pin slew 41.4 ps | R20, 5510a44 |
 | scan chains (own simulation on the final netlist) | 8, no clock mixing | chains 0, 1, 3, 4 of 1,495 and 2, 5 of 1,496 flops on core_clk, 842 and 843 on cfg_clk, 174 spare flops among them, 256 bits through each | R20, 5510a44 |
-| CI time | 20 minutes (aim) | 12 min 53 s (773 s) for `.ci/run` of 643e123, with the 1.2 checks, in a fresh local clone with an empty HOME on an otherwise idle machine; 18 min 52 s (1,132 s) in the project's CI on the landing of 6fd9dd8; 28 min 56 s in a local clone beside two routing builds (R18) | CI of 6fd9dd8 |
+| CI time | 20 minutes (aim) | 12 min 53 s (773 s) for `.ci/run` of 643e123, with the 1.2 checks, in a fresh local clone with an empty HOME on an otherwise idle machine; 18 min 52 s (1,132 s) in the project's CI on the landing of 6fd9dd8; 28 min 56 s in a local clone beside two routing builds (R18) | local run of 643e123; CI of 6fd9dd8 |
 
 Figures that rest on the SRAM's typical-only timing view are estimates: every arc through an SRAM, the SRAM input hold, power and drop. The droop figures are estimates of our own script, since no dynamic drop analysis runs here.
 
