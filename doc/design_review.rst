@@ -136,4 +136,4 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 Known limits
 ------------
 
-- A mix whose candidate boundaries do not fall on the set hand-over (not made of 128-beat blocks) can leave the reader idle until the filling set reaches a candidate boundary. At 8 lanes the reader and the ingest run at the same rate, so those cycles are lost, and the ingest stalls once a set fills. The main use (a TU and its splits) is exact.
+- A mix whose candidate boundaries do not fall on the set hand-over can leave the reader idle until the filling set reaches a candidate boundary. At 8 lanes the reader and the ingest run at the same rate, so those cycles are lost, and the ingest stalls once a set fills or the descriptor queue runs out. Such mixes include blocks of 128 beats whose TUs are not sent in z order. Blocks that each hold the TUs of a quad-tree partition of a 32x32 area in z order, with or without the 32x32 TU in front, are exact, and so is the main use (a 32x32 TU and its splits).

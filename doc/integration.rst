@@ -170,18 +170,7 @@ Clock arrival at the sinks, extracted parasitics:
 
 Both resets are synchronous and active low, and each is registered once at its pin, with no synchronizer. The parent must drive ``core_rst_n`` from a ``core_clk`` register and ``cfg_rst_n`` from a ``cfg_clk`` register, within the budgets above, with the clock running. As *Interface of rdo_estimator* (section Resets) specifies, the logic behind a pin is in reset in every cycle that follows an edge at which the pin was sampled low, and every handshake output of its ports is low in those cycles. In the first cycle after the pin is sampled high again, the ports accept transfers. The testbench holds both resets for eight core cycles and releases them together.
 
-Either domain can be reset alone:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - reset
-     - outcome
-   * - ``core_rst_n``
-     - Partly received and in-flight candidates are dropped without a result, both SRAM sets become empty, ``ERROR`` and the busy bits clear and a new block starts. The configuration is kept, and the first beat accepted afterwards starts a new candidate.
-   * - ``cfg_rst_n``
-     - Every configuration register returns to 0 and an AXI4-Lite transfer in progress is dropped. The core keeps running, candidates in flight use the reset values from the cycle the reset acts, and ``ERROR`` is not cleared.
+Either domain can be reset alone, with the outcome that the same section of the interface document gives for each reset.
 
 Power
 -----

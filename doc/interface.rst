@@ -158,9 +158,11 @@ The sticky bit is set at the ``core_clk`` edge that follows the edge at which th
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With ``LANES`` = 8, a sustained stream of 32x32 candidates with ``m_axis_res_tready`` held high is accepted at one beat per cycle, and results follow at one every 128 cycles. A stream made of blocks whose candidates add up to 128 beats each (a 32x32 TU and its splits, for example) is also accepted at one beat per cycle. Other mixes can lose cycles at a set hand-over (see the plan, memory use).
+With ``LANES`` = 8, a sustained stream of 32x32 candidates with ``m_axis_res_tready`` held high is accepted at one beat per cycle, and results follow at one every 128 cycles. A stream of blocks that each hold the TUs of a quad-tree partition of a 32x32 area in z order, with or without the 32x32 TU in front, is also accepted at one beat per cycle. The same TUs in another order, and other mixes, can lose cycles at a set hand-over (see the plan, memory use).
 
-On an idle block, the candidate whose last beat is accepted at edge A has its groups read from the banks at edges A + 3 + 2k, k = 0 .. G - 1, in group scan order, where G is its number of groups (1, 4, 16 or 64). Its result's ``tvalid`` is high from edge t0 + 17, where t0 = A + 1 + 2G is the read of its last group. The latency figure is that 17, and it must never exceed 20.
+A candidate's groups are read only after its SRAM set is handed to the read sequencer, and a set is handed over only while the beats written into it end on a candidate boundary. A candidate left partly sent therefore holds back the results of the complete candidates written before it in the same set. For example, after a 32x32 W, a 4x4 X and the first two beats of an 8x8 Y, with ``tvalid`` then low, X's result comes only after Y's last beat is accepted, however long the pause.
+
+On an idle block (every earlier result taken by the edge at which the candidate's first beat is accepted), the candidate whose last beat is accepted at edge A has its groups read from the banks at edges A + 3 + 2k, k = 0 .. G - 1, in group scan order, where G is its number of groups (1, 4, 16 or 64). Its result's ``tvalid`` is high from edge t0 + 17, where t0 = A + 1 + 2G is the read of its last group. The latency figure is that 17, and it must never exceed 20.
 
 Result word
 -----------
@@ -257,7 +259,7 @@ For a coefficient c of a candidate of size code z with QP slot s and component m
      - RATE[s][class]
      - 12 bits
 
-The size adjustment follows the size-dependent gain of the transform. SCALE, QSHIFT, OFFSET and RSHIFT are programmed for a 32x32 TU, and a TU of a quarter of the width uses one more bit of shift on level and remainder and twice the offset. ``level << shift`` never exceeds q, so e is at most 2^32 - 1.
+The size adjustment follows the size-dependent gain of the transform. SCALE, QSHIFT, OFFSET and RSHIFT are programmed for a 32x32 TU, and a TU of half the width uses one more bit of shift on level and remainder and twice the offset. ``level << shift`` never exceeds q, so e is at most 2^32 - 1.
 
 Per candidate, with N = 16G coefficients: distortion D is the sum of the distortion terms (42 bits, cannot overflow), rate R the sum of rate terms (22 bits, cannot overflow), and the full-width cost is ((D x NORM[s][z]) >> NSHIFT[s][z]) + LAMBDA[s] x R (59 bits). Shifts truncate, the offset is the only rounding, and no intermediate value wraps.
 
@@ -286,7 +288,7 @@ All registers reset to 0 on ``cfg_rst_n``, except ``STATUS``, which follows the 
    * - 0x000
      - ``STATUS``
      - RO
-     - bit 0 ``ERROR`` (sticky stream error), bits 7:4 ``BUSY[3:0]`` (one per QP slot), bit 8 ``IDLE`` (no candidate accepted and not yet returned, and no partial candidate)
+     - bit 0 ``ERROR`` (sticky stream error), bits 7:4 ``BUSY[3:0]`` (one per QP slot), bit 8 ``IDLE``, set exactly when no ``BUSY`` bit is set
    * - 0x004
      - ``COMMAND``
      - WO
@@ -338,11 +340,11 @@ Concurrent requests
    * - case
      - outcome
    * - AW before W, W before AW, or both together
-     - each is accepted as soon as its holding register is empty. The write is performed at the first ``cfg_clk`` edge at which both are already held (so one edge after the later of the two handshakes at the earliest) and no write response is pending, and ``bvalid`` rises at that edge. ``awready`` and ``wready`` stay low while their word is held.
+     - each is accepted as soon as its holding register is empty. The write is performed at the first ``cfg_clk`` edge at which both are already held (so one edge after the later of the two handshakes at the earliest) and no write response is pending (a response taken at that edge still counts), and ``bvalid`` rises at that edge. ``awready`` and ``wready`` stay low while their word is held.
    * - read and write of one address in one cycle
      - a read returns the register's value in the cycle before the edge at which AR is accepted (``STATUS`` included). A write performed at that same edge is not seen by it, and the read returns the old value.
    * - several reads or writes outstanding
-     - one read and one write at a time. ``arready`` is low while ``rvalid`` is high, and a held write waits for ``bvalid`` to be taken.
+     - one read and one write at a time. ``rvalid`` rises at the edge that accepts AR, and ``arready`` is high whenever no read response is outstanding. A held write waits for ``bvalid`` to be taken.
    * - write to ``STATUS``
      - ignored, with an OKAY response
    * - write to a slot whose ``BUSY`` bit is set
@@ -350,7 +352,7 @@ Concurrent requests
    * - clear meeting a stream error
      - the error wins (see clearing ERROR)
    * - stalled result port
-     - results wait in a 16-entry queue. The read sequencer stops when the queue has no free entry for another candidate, then the ingest stops when both sets are full, so ``s_axis_coef_tready`` falls. No result is lost or reordered.
+     - results wait in a 16-entry queue. The read sequencer stops when the queue has no free entry for another candidate. The ingest then stops at the first beat of a candidate that does not fit in the filling set or finds the 66-entry descriptor queue full, so ``s_axis_coef_tready`` falls. No result is lost or reordered.
    * - two candidates, equal cost
      - the earlier one stays best
    * - an errored candidate cheaper than the block's best
@@ -361,8 +363,8 @@ Resets
 
 Each reset pin is registered once, and the logic behind it is in reset in every cycle that follows an edge at which the pin was sampled low. Every handshake output (``s_axis_coef_tready``, ``m_axis_res_tvalid``, ``s_axil_awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid``) is low in those cycles, so no transfer completes while the logic behind its port is in reset. An input transfer that completed at the edge that first sampled the pin low is dropped with the rest of the state. An output transfer (a result, a B or R response) that completed at that edge has been delivered.
 
-- ``core_rst_n`` alone: partly received and in-flight candidates are dropped without a result, both sets become empty, ``ERROR`` and the busy bits clear and a new block starts. The configuration is kept. The first beat accepted afterwards starts a new candidate.
-- ``cfg_rst_n`` alone: every configuration register returns to 0, and an AXI4-Lite transfer in progress (held address or data, pending response) is dropped. The core keeps running. Candidates in flight use the reset values from the cycle the reset acts, by the configuration rule. No clear of ``ERROR`` results from the reset.
+- ``core_rst_n`` alone: partly received and in-flight candidates are dropped without a result, both sets become empty, ``ERROR`` and the busy bits clear and a new block starts. The configuration is kept. ``STATUS`` keeps its value in the first cycle of the reset and reads 0x100 from the next edge until the reset ends. The first beat accepted afterwards starts a new candidate.
+- ``cfg_rst_n`` alone: every configuration register returns to 0, and an AXI4-Lite transfer in progress (held address or data, pending response) is dropped. The core keeps running. Candidates in flight use the reset values from the cycle the reset acts, by the configuration rule. A write performed at the edge that first samples ``cfg_rst_n`` low takes effect, a clear of ``ERROR`` included, and its response is dropped. No other clear of ``ERROR`` results from the reset.
 
 In the first cycle after the pin is sampled high again, the ports are ready: a beat offered on ``s_axis_coef`` and an address offered on ``s_axil_aw`` or ``s_axil_ar`` in that cycle are accepted at the next edge.
 

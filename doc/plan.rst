@@ -72,13 +72,13 @@ Each beat writes two bank rows. The registered beat is broadcast to the banks of
 
 The ingest fills one set while the read sequencer empties the other. The sets are handed over at candidate boundaries:
 
-- When a candidate's last beat has been written and the read set is empty (or becomes empty at that edge), the filling set is closed and handed to the read sequencer. A lone candidate therefore never waits for company.
-- When a candidate's first beat arrives and its groups do not fit in the rest of the filling set, the filling set is closed and the ingest waits, with ``tready`` low, until the other set is empty. Because ``tready`` comes from a register, one more beat could arrive behind such a first beat. Instead of a skid buffer, ``tready`` is low for the cycle after each offered beat while the next beat can open a candidate and either the filling set has fewer than 64 free groups or the descriptor queue is full. This costs one cycle per candidate only while a set is nearly full, which 32x32 traffic and 128-beat blocks never meet.
+- The filling set is closed and handed to the read sequencer at every edge at which the read set is empty (or becomes empty at that edge), the filling set holds at least one complete candidate and the beats written so far end on a candidate boundary. This is a state, not an event at a last beat, so a lone candidate never waits for company and the last candidates of a stream do not wait for the next burst. While a candidate is partly written the filling set stays open, so the complete candidates before it wait until its last beat arrives.
+- When a candidate's first beat arrives and its groups do not fit in the rest of the filling set, the filling set is closed and the ingest waits, with ``tready`` low, until the other set is empty. Because ``tready`` comes from a register, one more beat could arrive behind such a first beat. Instead of a skid buffer, ``tready`` is low for the cycle after each offered beat while the next beat can open a candidate and either the filling set has fewer than 64 free groups or the descriptor queue is full. This costs one cycle per candidate only while a set is nearly full, which 32x32 traffic and blocks of a quad-tree partition of a 32x32 area sent in z order never meet.
 - ``tlast`` does not close a set.
 
-Descriptors of every accepted candidate (tag, size, component, scan, slot, beat count, error, block last, 25 bits) go into one descriptor queue that both sets share. The sets are always read in turn, so a descriptor needs no set field. An entry is reserved at a candidate's first beat, written at its last and freed when the read sequencer starts the candidate. The queue has 66 entries. The worst sustained mix that keeps one beat per cycle is a 32x32 candidate followed by its 64 4x4 splits: while the 32x32 is read (128 cycles), the other set accepts all 64 splits. That is 64 descriptors, plus the one being read and the one being written. A set that would take more descriptors than the queue has free is closed like a full set.
+Descriptors of every accepted candidate (tag, size, component, scan, slot, beat count, error, block last, 25 bits) go into one descriptor queue that both sets share. The sets are always read in turn, so a descriptor needs no set field. An entry is reserved at a candidate's first beat, written at its last and freed when the read sequencer starts the candidate. The queue has 66 entries, sized for a 32x32 candidate followed by its 64 4x4 splits: while the 32x32 is read (128 cycles), the other set accepts all 64 splits. That is 64 descriptors, plus the one being read and the one being written. A set that would take more descriptors than the queue has free is closed like a full set.
 
-With ``LANES`` = 8 the read sequencer reads one group every two cycles, which equals the ingest's rate of one group every two beats. With 32x32 traffic the reader empties a set in exactly the 128 cycles that the ingest takes to fill the other, so the hand-over is exact and results come every 128 cycles. A stream of blocks whose candidates add up to 128 beats (a TU and its splits) is also exact. Any other mix can leave the reader idle until the next candidate boundary of the filling set. Because both rates are equal, those idle cycles are never won back, and the ingest loses them once a set fills. Lanes above 8 read faster and recover them, which is the only gain of a wider block (DR10).
+With ``LANES`` = 8 the read sequencer reads one group every two cycles, which equals the ingest's rate of one group every two beats. With 32x32 traffic the reader empties a set in exactly the 128 cycles that the ingest takes to fill the other, so the hand-over is exact and results come every 128 cycles. A stream of blocks that each hold the TUs of a quad-tree partition of a 32x32 area in z order, with or without the 32x32 TU in front, is also exact. The same TUs in another order, and other mixes, can leave the reader idle until the next candidate boundary of the filling set. A hand-over that misses the edge at which the read set empties can also put many small candidates into one read set, and while they are read the descriptor queue can fill, which closes the filling set like a full one. Because both rates are equal, idle cycles of the reader are never won back, and the ingest loses them once a set fills or the queue runs out. Lanes above 8 read faster and recover them, which is the only gain of a wider block (DR10).
 
 A candidate that ``tlast`` cuts short records its beat count. The read sequencer reads its full group count and replaces each group row that was never written in this candidate by zeros, so stale SRAM contents are never used (DR8).
 

@@ -79,7 +79,7 @@ The pending list is empty. These are limits of release 1.1, and misses of the pr
 - The release build of 1.2 ran `make signoff` twice in its clone. The first run, at 61c98f8, failed one item of `faults` (the 1.1 C model planted in the 1.2 views did not compile against the 1.2 header, so the check printed no FAIL line). 643e123 fixed the check and its fault, which are not inputs of any stage, and the second run rebuilt nothing before the sign-off runs (R24).
 - `signoff run --only rtl` proves all but 669 of 32,779 compare points (R20, 5510a44). The lanes' partial products rest on 20,000 random cycles, and nine scan-network window bits behind the registers that synthesis removed never changed in them.
 - The block has about 1.7 times the planned cell count at `LANES` = 8 (R01, 98e1199). Fewer lanes would miss the throughput limit, so the planned size was corrected.
-- A stream whose candidate boundaries do not fall on the set hand-over can lose cycles (*Design review*, section Known limits).
+- A stream of blocks that each hold the TUs of a quad-tree partition of a 32x32 area in z order, with or without the 32x32 TU in front, is accepted at one beat per cycle. The same TUs in another order, and other mixes, can lose cycles at a set hand-over (*Design review*, section Known limits). Twelve streams of 60 such blocks sent in random order lost up to 6.5% of their 7,680 input cycles when each TU above 4x4 splits with an even chance, and up to 12.1% when it splits with a chance of four in five. These figures come from a throughput probe of the RTL that is not part of the testbench. Release 1.2 does not change the ingest or the read sequencer, so both releases lose the same cycles.
 - Power, IR drop and every timing arc through an SRAM rest on the SRAM's typical-only Liberty (with 5 mW added for each SRAM), so they are estimates. The sign-off DRC deck ran on 76 of the die's 378 windows (R20, 5510a44), as the sign-off command draws them, so the rest of the die was not checked against the deck.
 
 ## Tools
